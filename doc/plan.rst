@@ -1,0 +1,773 @@
+=============================
+Inhambane-RFC specification
+=============================
+
+Inhambane-RFC is the compressed-reference tile writer of one codec cluster.
+It takes reconstructed 10-bit samples as 4x4 blocks from the cluster's encode
+and decode pipelines, gathers them into 16x16 tiles, packs each complete tile
+losslessly and writes it with a 64-bit size header over one AXI4 512-bit write
+port. A released-tile bitmap answers status queries from motion-compensation
+fetch, so a read that runs ahead of the writer waits only for its own tile.
+
+The design is built on ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as
+two levels. The hardened slice ``rfc_slice`` is placed eight times under the
+always-on top ``rfc_top``. What is seen at the ports and registers is
+specified in the Inhambane-RFC interface. This document gives the structure,
+the floorplan and clocking, and the derivation of the main sizes and margins.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``rfc_top``
+     - supply VDD, always on
+   * - Partition
+     - ``rfc_slice``
+     - instances ``u_slice0`` to ``u_slice7``, supply VDD_SW
+   * - Slice parameter
+     - ``LANES``
+     - packer lanes, 16 by default, 8 or 16 legal
+   * - Core clock
+     - ``clk``
+     - 1.0 ns
+   * - Register clock
+     - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - active low, asserted asynchronously, released through a synchroniser
+   * - Top modes
+     - ``func_on``, ``func_off``, ``shift``
+     - ``func_on`` is the main mode
+   * - Slice modes
+     - ``func``, ``shift``
+     -
+   * - Supplies
+     - ``VDD``, ``VDD_SW``, ``VSS``
+     - VSS is shared
+
+Slice k owns the tiles with ``tile_x mod 8 = k``. Frames are up to 256 x 256
+tiles (4096 x 4096 samples). Blocks may arrive in any order inside a frame.
+
+Data flow and pipeline
+======================
+
+Each ingest port has a two-entry skid buffer at the top. Its head goes to the
+router, which checks the frame logic and a credit counter for the pair (port,
+slice) and launches the block on the port's broadcast bus with a one-hot slice
+valid. All slice inputs and outputs are registered at the slice pins, and the
+wire between the router register and the slice input register is a whole
+cycle of flight with no logic in it.
+
+In the slice, each port has its own input queue, bypassed when empty. An
+arbiter takes one head per cycle and looks it up in the 20-slot tile table in
+the same stage that allocates a slot, so the next block sees the allocation.
+The arbiter stays with the queue it served last while that queue's head
+continues the same tile, and alternates between ready heads otherwise. Two
+ports that meet on one slice therefore fall a tile apart instead of sharing it
+in step.
+
+The ingest pipeline, counted in clock edges after the accepting edge E0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - E0
+     - block accepted into the skid buffer (valid and ready high)
+   * - E1
+     - router register loaded, credit taken
+   * - E2
+     - slice input register
+   * - E3
+     - lookup and slot allocation done, landed mask and width code stored
+   * - E4
+     - bank address and data registered at the SRAM pins
+   * - E5
+     - bank write edge
+
+An uncontended block is in its bank at E5, one cycle inside the required six.
+A tile is complete at E3 of its last block, but that block is written only at
+E5. The packer's first read is registered at E4 at the earliest, and a read
+that meets a write on the same bank yields to it, so no word is read before it
+is written.
+
+Credit loop and queue depth
+---------------------------
+
+A credit returns to the top for each block that leaves a queue (a bypass
+counts as leaving). The loop for one credit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - t
+     - router register loaded, credit counter decremented
+   * - t+1
+     - slice input register
+   * - t+2
+     - block leaves the queue, slice credit register set
+   * - t+3
+     - top credit capture register (after the clamp and a cycle of flight)
+   * - t+4
+     - credit counter incremented
+   * - t+5
+     - earliest launch that uses the returned credit
+
+The loop is five cycles, so five credits sustain one block per cycle on one
+slice. We keep six credits and six queue entries per port. The sixth lets a
+port keep its full rate across one cycle in which the arbiter serves the other
+port, because the block waits in the queue while the router goes on
+launching. A queue cannot overflow, since no more blocks can be between the
+router and the arbiter than the port holds credits.
+
+Slice storage
+-------------
+
+Each slice has four ``fakeram_256x64`` banks (single port, no write mask)
+behind the ``rfc_bank`` wrapper, 32 banks in the design. A block's 160 bits
+are three words of 6, 6 and 4 samples. Word ``w = 3 x blk + k`` of slot ``s``
+lies in bank ``w mod 4`` at row ``12 s + w div 4``. One block therefore writes
+three different banks in one cycle, a slot takes 48 words, and 20 slots take
+240 of each bank's 256 rows. Writes have priority over packer reads.
+
+The SRAM's read data is registered at the clock edge and is unknown after a
+cycle in which ``ce_in`` was low. The packer uses ``rd_out`` only in the cycle
+after it issued a read, to keep the four-state simulation clean.
+
+Tile table and shares
+---------------------
+
+Each of the 20 slots holds valid, context, frame parity, ``tile_y``, the tile
+column (``tile_x div 8``), a 16-bit landed mask, the 16 width codes and an
+age. The slots are shared out between the contexts by the SHARE register (10
+and 10 after reset, 20 and 0 when one port is idle). A head that needs a new
+slot while its context holds its share waits, and the other queue's head may
+pass it. A context over its share therefore stalls only its own port. The
+limit this puts on open tiles is stated in the Inhambane-RFC interface,
+section Ingest ports.
+
+A slot matches its tile until it is freed after the packer's last read. A
+block for a landed position or for a complete tile is dropped and counted as
+an error. A new frame purges, in all slices and in order with its port's
+blocks, the incomplete slots of the same context and frame parity.
+
+Width unit and packer
+---------------------
+
+On ingest, a 16-lane width unit computes each block's 15 residuals and its
+width code, which is stored with the mask bit. The header is therefore known
+when the tile completes.
+
+The packer takes the oldest complete slot, sends its descriptor (context,
+frame parity, tile, widths), reads the 16 blocks in order, packs each group in
+``16 / LANES`` cycles and sends the packed stream as 128-bit words, padded to
+whole 512-bit lines. The slot is freed after its last read. The descriptor of
+the next tile may be sent before the last word of the current one, and the
+word stream follows descriptor order.
+
+Packing format
+==============
+
+A group is one 4x4 block with samples ``s(r, c)``. Sample ``s(0, 0)`` is the
+base and is stored raw in 10 bits. Each other sample is predicted from its
+left neighbour, or from the sample above it in column 0:
+
+* ``c > 0``: residual ``s(r, c) - s(r, c-1)``
+* ``c = 0``: residual ``s(r, 0) - s(r-1, 0)``
+
+Residuals are 11-bit signed values. The width ``w`` is the smallest
+two's-complement width that holds all 15 residuals (``w = 0`` when all are
+zero, ``w = n`` holds -2^(n-1) to 2^(n-1)-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Width
+     - Code
+     - Group layout, lowest bit first
+   * - 0 to 9
+     - ``w``
+     - base (10 bits), then the 15 residuals in raster order skipping (0, 0),
+       ``w`` bits each, 10 + 15w bits in all
+   * - 10 or more
+     - 10
+     - the 16 samples raw in raster order, 160 bits
+
+Groups 0 to 15 are concatenated lowest bit first, group 0 at bit 0, each
+field with its least significant bit first. The stream is padded with zeros to
+a whole number of 512-bit lines. Line ``l`` is stream bits
+``[512l+511 : 512l]``, and packed word ``j`` is stream bits
+``[128j+127 : 128j]``. The header holds the 16 codes, code ``g`` at bits
+``[4g+3 : 4g]``. Prediction does not cross a group, so groups and tiles decode
+independently.
+
+A tile is at most 16 x 160 = 2,560 bits, its fixed footprint of five 64-byte
+lines (320 bytes). The smallest tile is 160 bits, one line.
+
+Write merge and tracking table
+==============================
+
+In the top, each slice has a descriptor register and a 512-bit line buffer
+that collects four packed words. Each line is written as its own single-beat
+AXI write, so lines of different slices can follow each other without
+interleaving a burst. The header is a single-beat write with eight strobe
+bytes. Requests are served round robin over the slices. The address and strobe
+format is in the Inhambane-RFC interface, section AXI write port.
+
+The descriptor allocates an entry of the 32-entry tracking table (its index is
+the AWID) and loads it with the tile's write count, the lines given by its
+widths plus the header. Each B response counts its entry down, and at zero the
+tile is released to the bitmap and the entry freed. Counting from the
+descriptor keeps a tile from being released while a line is still to be
+issued.
+
+Tracking table size
+-------------------
+
+Both ports at full rate complete 2 / 16 = 0.125 tiles per cycle. An
+incompressible tile needs five lines and a header, six writes, so the AXI port
+carries 0.125 x 6 = 0.75 writes per cycle. An entry is held from the
+descriptor to the tile's last B response. With 32 entries at 0.125 tiles per
+cycle, each entry may be held for 32 / 0.125 = 256 cycles (equally, 32 x 6 =
+192 writes outstanding at 0.75 per cycle). Streaming a tile out takes about 20
+cycles at 16 lanes, so the table keeps full rate with a write-response latency
+of up to about 230 cycles. Beyond that the descriptor handshake stalls and the
+packers back up, which slows the ports but loses nothing.
+
+Frames, bitmap and status
+=========================
+
+Each context has two sets of frame registers, one per frame parity, each with
+a staged set that software writes and an active set that addresses use. The
+first block of the other parity starts the new frame at the router once the
+frame two back is complete and the staged set is armed. The staged values are
+copied to the active set at that start, and the old newest frame retires. The
+rules are in the Inhambane-RFC interface, section Frames.
+
+Per context, the bitmap holds the newest frame's base row B, exact bits for
+rows B to B+7 (8 x 256 bits, circular by row mod 8), a release count for each
+of those rows and a release count for the frame. The base advances when its
+row's count reaches the frame width, at most one row per cycle, and the row
+that enters is empty. A retiring frame keeps only its base row and its count
+of outstanding tiles. The eight exact rows cost 2 x 4 x 256 = 2,048 more
+flip-flops than four rows would, and they let tiles of a 128x128 superblock
+row (eight tile rows) answer as soon as each is written.
+
+The status port answers three cycles after the query, one cycle inside
+the required four. The answer rules are in the Inhambane-RFC interface,
+section Status port.
+
+Throughput
+==========
+
+Two ports at one block per cycle each carry 32 samples per cycle. Each slice
+takes one block per cycle from its queues, packs 16 samples per cycle at 16
+lanes (8 at 8 lanes) and sends 128 bits per cycle. With tile columns spread
+over eight slices, a slice averages one tile per 64 cycles against a packing
+time of 20 cycles for an incompressible tile at 16 lanes (32 at 8 lanes). The
+AXI port sustains one write per cycle against the 0.75 needed.
+
+The workload run feeds incompressible noise frames on both ports at full
+rate, both ports starting in the same cycle on frames of equal size, with the
+AXI port always ready and a fixed B response latency. It prints
+``FIGURE samples_per_cycle <value>``, which must be at least 32.0. The
+steady-state window is defined on clock edges:
+
+* Blocks accepted on both ports are counted together in edge order.
+* E_start is the edge at which the 256th block is accepted.
+* E_end is the edge at which the last block of the measured run is accepted.
+  The measured run ends with the first port to run out of blocks, so E_end is
+  the earlier of the two ports' last acceptance edges.
+* N is the number of blocks accepted at edges after E_start up to and
+  including E_end.
+* ``samples_per_cycle = 16 N / (E_end - E_start)``, printed with three
+  decimals.
+
+The run must offer blocks on both ports at each edge of the window. Because
+the ports fall about a tile apart at the start, one port finishes up to 16
+cycles after the other. Counting that tail, in which only one port is
+accepting, would read below 32 for a design without stalls, so the window
+ends with the first port to finish.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 40
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Use
+   * - ``clk``
+     - 1.0 ns
+     - 30 ps
+     - 8 ps
+     - all registers except the register-port interface
+   * - ``reg_clk``
+     - 4.0 ns
+     - 120 ps
+     - 8 ps
+     - register-port interface
+   * - ``clk``, ``reg_clk`` in shift
+     - 10 ns each
+     - 30 ps, 120 ps
+     - 8 ps
+     - scan shift, driven from the same pins
+
+All configuration and status registers are in the core domain, so the
+power-control register, the clamps and the bitmap share one clock. The only
+crossings are the register port's request and acknowledge levels, which pass
+``rfc_sync`` synchronisers, its address and data hold registers, which the
+core reads only while the request level is stable, and the two reset
+synchronisers. The two clocks are therefore constrained as asynchronous
+groups, and that is the only timing exception between them.
+
+``clk`` enters at the west edge and drives the top's tree and the eight slice
+``clk`` pins. The top's tree balances each slice pin against its sinks using
+the slice's insertion delay from the slice timing view, so registers on both
+sides of the boundary see the same mean arrival. ``reg_clk`` drives only the
+register-port interface at the west end of the north strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Mode
+     - Level
+     - Conditions
+   * - ``func_on``
+     - top
+     - ``test_mode`` 0, VDD_SW on, clamps open
+   * - ``func_off``
+     - top
+     - ``test_mode`` 0, VDD_SW off, clamps set, so the clamp outputs are 0
+       and no slice path is timed
+   * - ``shift``
+     - top
+     - ``test_mode`` 1, ``scan_en`` 1, both clocks at 10 ns
+   * - ``func``
+     - slice
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - slice
+     - ``test_mode`` 1, ``scan_en`` 1, ``clk`` at 10 ns
+
+Power domains
+=============
+
+The slices form the domain VDD_SW, which the board regulator switches off
+when the cluster idles. The top, with the register port and the bitmap, stays
+on VDD. There is no power switch cell, no retention and no level shifter,
+since both rails run at the same voltage. The UPF describes the two domains,
+the supplies and the clamps, and netlists, grid and LVS follow it.
+
+Each slice output passes an ``rfc_clamp`` AND2 cell (``AND2x2_ASAP7_75t_L``)
+in the top, placed just outside the slice's pins, so a clamped output reads 0.
+There are 220 outputs a slice, 1,760 clamps in all, driven by one enable
+through a buffer tree. The power-control register CTRL in the core domain
+holds ``iso`` (clamps set) and ``slice_reset``, both set by ``rst_n``. The
+slice reset pin and the clamp enable are each registered in the top.
+``test_mode`` opens the clamps and releases the slice reset, so scan can shift
+through the slices. Both ingest ports are not ready while a slice is in reset
+or clamped. The power-up and power-down sequences are in the Inhambane-RFC
+interface, section Power-up and power-down.
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+The banks set the slice's lower half. A ``fakeram_256x64`` is 16.72 x 42.00 um
+in the kit's LEF, and all of its 139 signal and clock pins lie on its west
+edge on M4. We place the banks along the south edge as two mirrored pairs, the
+western bank of each pair MY (pins facing east) and the eastern bank R0, with
+a pin channel between them.
+
+* The channel faces 2 x 139 = 278 pins. Leaving northwards on M3 (0.036 um
+  pitch) and M5 (0.048 um pitch), about 48.6 tracks per um, they need 5.7 um.
+  We keep 8.0 um.
+* The channel is a placement blockage. Tap insertion leaves rows shorter than
+  14 um beside a macro without taps, so cells are not placed there.
+* A pair is 16.72 + 8.00 + 16.72 = 41.44 um wide. With a 2.0 um halo on its
+  west, east and north sides its keep-out is 45.44 x 44.0 um, 1,999 um2, and
+  both pairs take 3,999 um2.
+* The pairs stand at the west and east ends of the south edge. The cell region
+  between them is 126.0 - 2 x 45.44 = 35.1 um wide, wide enough for taps.
+
+The standard-cell area is estimated from the flip-flops the plan names
+(section Size estimates) and the requirements' 24,000 cells a slice. About
+5,600 scan flip-flops at 0.3645 um2 (``SDFHx1``) take 2,041 um2. The other
+18,400 cells at an assumed 0.093 um2 average take 1,711 um2, about 3,750 um2
+in all. At 53% utilisation that needs 7,080 um2 outside the keep-outs.
+
+A slice of 126.0 x 88.0 um is 11,088 um2, which leaves 7,089 um2 beside and
+above the banks (35.1 x 44.0 um between the pairs and 126.0 x 44.0 um above
+them). The first synthesis replaces the estimate, and the outline is then
+resized to hold 53% utilisation of the core less the macros and their halos.
+
+All 597 slice pins (377 inputs, 220 outputs) are on the north edge on M5. At
+one M5 track in four (0.192 um) they take 114.6 um of the 126 um edge.
+Inputs are in the western part of the edge, facing the router, and outputs in
+the eastern part, facing the write merge.
+
+Die outline
+-----------
+
+The slices are placed R0 in two rows of four, ``u_slice0`` to ``u_slice3``
+in the northern row and ``u_slice4`` to ``u_slice7`` in the southern row,
+each row from west to east. A north strip above them holds the port
+registers, router, bitmap, registers and write merge.
+
+* Width: 4 x 126.0 + 3 x 12.0 = 540.0 um.
+* Height: 2 x 88.0 + 12.0 (channel between the rows) + 24.0 (north strip) =
+  212.0 um.
+* Aspect ratio 540 / 212 = 2.55, long side north.
+
+The top's cells are estimated at about 12,700 flip-flops (4,630 um2), 12,000
+other cells (1,080 um2) and 1,760 clamps (154 um2), about 5,900 um2. The
+north strip alone is 12,960 um2, about 45% full with all of them, and the
+channels give another 12,800 um2 for repeaters and clamps. The clamps of the
+southern row are placed in the channel between the rows and those of the
+northern row along the south edge of the strip.
+
+The channels between slices are 12 um wide, the largest the requirements
+allow. Their rows are also shorter than the 14 um that tap insertion needs
+beside a macro, so the floorplan script places taps in the channels itself.
+
+The southern row's signals rise through the vertical channels and cross the
+northern row on M6 and M7. A southern slice's 597 wires take about 30% of the
+1,968 M7 tracks (0.064 um pitch) over a northern slice.
+
+Pins by edge
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Edge
+     - Interface
+     - Pins
+     - Placement
+   * - north
+     - ingest 0 (``enc_``)
+     - 183
+     - western half
+   * - north
+     - ingest 1 (``dec_``)
+     - 183
+     - western half
+   * - north
+     - status (``st_``, ``st_req_frame`` is 4 bits)
+     - 24
+     - western half
+   * - north
+     - AXI write (``axi_``)
+     - 662
+     - eastern half
+   * - west
+     - register port (``reg_``)
+     - 77
+     -
+   * - west
+     - clocks and resets
+     - 4
+     -
+   * - west
+     - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - 114
+     -
+   * - slice north
+     - all slice pins
+     - 597
+     - inputs west, outputs east
+
+The north edge carries 1,052 signals. The codec cluster's ports (``enc_``,
+``st_``, ``dec_``, 390 pins) take the western 270 um and the fabric's AXI port
+(662 pins) the eastern 270 um, each in its neighbour's pin order. On M7 the
+AXI pins fit on one track in six (0.384 um, 254 um) and the codec pins on
+one in ten (0.640 um, 250 um).
+
+The 195 west pins are placed on M6 along the upper 112 um of the west edge,
+beside the northern row and the strip. On one track in eight (0.512 um) they
+take 99.8 um. Those beside ``u_slice0`` reach the strip over the slice on M6
+and M7.
+
+Routing layers
+--------------
+
+Slices route signals on M1 to M5 and the top on M1 to M7. M8 and M9 carry
+VDD, VDD_SW and VSS from bumps in a 50 um array over the block, each rail on
+its own bumps.
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+Budgets count from the mean clock arrival. Top outputs come straight from
+registers, and inputs go to registers, except
+``axi_awready`` and ``axi_wready``. These drive the load enables of the AW and
+W output registers directly, because a registered ready would either repeat a
+beat or halve the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``enc_``, ``dec_`` (ready included)
+     - 400 ps
+     - 400 ps
+     - ``clk``
+   * - ``axi_`` (ready and B channel as inputs)
+     - 500 ps
+     - 500 ps
+     - ``clk``
+   * - ``st_``
+     - 450 ps
+     - 450 ps
+     - ``clk``
+   * - ``reg_``
+     - 1.6 ns
+     - 1.6 ns
+     - ``reg_clk``
+
+Each port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. The
+ready inputs leave 1,000 - 500 - 30 = 470 ps for the enable logic and the
+setup of the AW and W registers.
+
+Slice boundary
+--------------
+
+A path across the boundary has one period, 1,000 ps less 30 ps of setup
+uncertainty, 970 ps. The top's part is the longer one:
+
+* Top to slice. The router register's clock-to-output (about 50 ps) and up to
+  about 500 um of repeated M6 and M7 wire, fanned out to eight slices, reach
+  the farthest slice pin within 600 ps. Inside the slice, 370 ps remain for
+  the pin-to-register wire and the register's setup, so an input goes
+  straight to a register.
+* Slice to top. An output comes straight from a register and reaches its pin
+  within 370 ps. The top's clamp (about 20 ps), the flight to the capture
+  register and its setup then have 600 ps.
+
+The slice constraints therefore carry an input delay of 600 ps on all input
+pins and an output delay of 600 ps on all output pins, against ``clk``.
+``test_mode`` and ``scan_en`` are constant in ``func`` and are timed at 10 ns
+in ``shift``. The top is timed flat across the hierarchy as well, so the split
+is checked from both sides.
+
+The SRAM's timing is from the kit's single abstract Liberty (218 ps clock to
+output, 50 ps setup), which has no SS or FF corner of its own. Bank timing at
+either corner rests on it and is an estimate.
+
+Size estimates
+==============
+
+The requirements estimate 24,000 cells a slice and 16,000 at the top. The top
+as planned is expected at 22,000 to 26,000 cells, plus about 2,048 flip-flops
+for the eight exact rows, which stays under the top's limit of 32,000. The
+first synthesis counts both levels, ``LANES`` is then set to come nearest to
+the slice's figure, and the planned sizes follow the counts.
+
+Flip-flops the plan names in a slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Flip-flops
+   * - input pin registers (2 x 180, ``share0``, ``desc_ready``, ``pk_ready``)
+     - 367
+   * - input queues (2 x 6 x 179) and pointers
+     - 2,170
+   * - lookup stage register
+     - 175
+   * - bank pin registers (4 x 74)
+     - 296
+   * - tile table (20 x 103)
+     - 2,060
+   * - packer, descriptor and output registers
+     - 530
+   * - total
+     - about 5,600
+
+Flip-flops the plan names at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Flip-flops
+   * - skid buffers (2 x 2 x 181) and router registers (2 x 187)
+     - 1,100
+   * - credit counters and capture
+     - 64
+   * - frame registers, staged and active (8 x 89), frame state
+     - 780
+   * - bitmap bits (2 x 8 x 256) and counts
+     - 4,280
+   * - descriptor registers (8 x 79) and line buffers (8 x 512)
+     - 4,760
+   * - tracking table (32 x 26)
+     - 830
+   * - AW, W and B registers
+     - 650
+   * - registers, status pipeline, power control
+     - 250
+   * - total in ``clk``
+     - about 12,700
+   * - register-port interface in ``reg_clk``
+     - about 90
+
+IR drop
+=======
+
+The requirements allow a static drop of 3% on VDD and on VDD_SW at 1.25 times
+the peak workload's power. Static drop scales with current, so that is 3% /
+1.25 = 2.4% at the peak power itself. The drops of the two levels add, and we
+share them out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Share at peak
+     - At 0.63 V
+     - Rail
+   * - top (bumps to cells and slice pins)
+     - 2.1%
+     - 13.2 mV
+     - VDD and VDD_SW
+   * - slice (slice pins to cells)
+     - 0.3%
+     - 1.9 mV
+     - VDD_SW
+   * - total
+     - 2.4%
+     - 15.1 mV
+     -
+
+The slice's share is small because its grid is short and its current comes
+straight down from the M8 and M9 straps above it. Both IR runs use the peak
+workload's power without the 1.25 factor.
+
+Each bank is counted at the SRAM Liberty's 2.82 mW at 1 GHz, which is 2 x
+1.345 pJ of clock energy a cycle (2.69 mW) and 0.129 mW of leakage. That is
+above the requirements' 2.5 mW, and we count no further macro power on top of
+it. The clock energy has no enable condition, so a bank draws it in all
+cycles. A slice's banks draw 11.3 mW and the design's 32 banks 90.2 mW. The
+Liberty is abstract and typical-only, so all IR figures that include the
+banks are estimates.
+
+Test and scan
+=============
+
+Flip-flops reset synchronously, since the ASAP7 scan flops have no
+asynchronous reset. Only the reset synchronisers (``rfc_reset_sync``) reset
+asynchronously, and they are not on a chain. Clock gates are ``rfc_clock_gate``
+(``ICGx1_ASAP7_75t_L``) with ``scan_en`` on their test enable. Chains do not
+mix clocks, and the scan outputs are tied to 0 in the RTL because the chains
+are stitched in layout, by location, after a first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 24 20 20
+
+   * - Level
+     - Chains
+     - Pins
+     - Flip-flops
+     - Per chain
+   * - slice
+     - 6 in ``clk``
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - about 5,600
+     - about 930
+   * - top
+     - 7 in ``clk``
+     - ``scan_in[54:48]``, ``scan_out[54:48]``
+     - about 12,700
+     - about 1,810
+   * - top
+     - 1 in ``reg_clk``
+     - ``scan_in[55]``, ``scan_out[55]``
+     - about 90
+     - about 90
+
+Slice k's chain i is on top pins ``scan_in[6k+i]`` and ``scan_out[6k+i]``,
+and its scan outputs pass the clamps, which ``test_mode`` opens. The chains of
+one clock in one level are balanced to within one flip-flop. The longest chain
+shifts in about 18 us at 100 MHz.
+
+Verification
+============
+
+The self-checking top-level testbench is written from this specification and
+the Inhambane-RFC interface, and a reference model comes before the RTL. It
+tests the slices where they stand in the top. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it shows
+   * - workload
+     - incompressible noise frames on both ports at full rate, AXI always
+       ready, ``FIGURE samples_per_cycle`` at least 32.0, activity for power
+   * - orders
+     - 128x128 superblock, filter-delayed and codec-tile-column orders, each
+       ending with all tiles released and no stall longer than a bound
+   * - frames
+     - back-to-back frames, queries of both frames during the change, frame
+       registers rewritten at random times
+   * - shares
+     - both ports at their share in one slice, then one port over it while
+       the other keeps full rate
+   * - power
+     - valid held high through the end of ``rst_n``, power-down and power-up,
+       no acceptance while the slices are off
+   * - duplicates
+     - duplicate blocks before completion, during packing and after release,
+       each followed by a clean frame of the same parity
+   * - axi
+     - one-cycle and random response latency, random ready, beat counts,
+       error responses
+   * - resets
+     - each reset alone in mid-traffic, an access in the first cycle after
+       each, minimum lengths, random start state, each cycle of a register
+       transfer
+
+``make model`` runs two Murphi models outside CI, one of the release protocol
+(descriptors, write counts, responses, releases, frames, window and queries)
+and one of the slice's lookup pipeline (queues, arbiter, tile table, shares,
+purge). The clamp simulation forces all slice outputs unknown on the final
+top netlist in ``func_off`` and requires all top outputs, the register port
+and the status port to stay defined.
