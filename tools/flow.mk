@@ -1,0 +1,105 @@
+# LIBRARIES
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+# LVT comes first because the first library gives the flops and clock buffers.
+VT_FLAVOURS := LVT RVT SLVT
+cell_libraries = $(foreach vt,$(VT_FLAVOURS), \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SRAM_LIB := $(NLDM)/fakeram_256x64.lib
+# DFFHQx4 has no scan twin. Scan flops and clock gates come only from the scan swap and the RTL.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_DIR := $(BUILD)/rfc_slice
+TOP_DIR := $(BUILD)/rfc_top
+LANES8_DIR := $(BUILD)/rfc_slice_lanes8
+CORNERS := slow fast typical
+SLICE_VIEWS := $(foreach corner,$(CORNERS),$(SLICE_DIR)/views/rfc_slice.$(corner).lib) $(SLICE_DIR)/views/rfc_slice.lef
+EQUIVALENCE_BUDGET ?= 420
+
+# SYNTHESIS
+# $(1) folder, $(2) top, $(3) sources, $(4) constraints, $(5) libraries, $(6) parameters
+define synthesize
+	mkdir -p $(1)
+	SYN_OUT=$(1) SYN_TOP=$(2) SYN_RTL="$(3)" SYN_SDC=$(4) SYN_LIBS="$(5)" SYN_PARAMETERS="$(6)" \
+	SYN_DONT_USE="$(DONT_USE)" SYN_SDC_DIR=/opt/signoff SYN_THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^registers|^area|^worst slack" $(1)/synth.log
+endef
+
+$(SLICE_DIR)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	$(call synthesize,$(SLICE_DIR),rfc_slice,$(SLICE_RTL),$(SLICE_SDC),$(call cell_libraries,SS) $(SRAM_LIB),)
+
+$(LANES8_DIR)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	$(call synthesize,$(LANES8_DIR),rfc_slice,$(SLICE_RTL),$(SLICE_SDC),$(call cell_libraries,SS) $(SRAM_LIB),LANES=8)
+
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_DIR)/views/rfc_slice.slow.lib
+	$(call synthesize,$(TOP_DIR),rfc_top,$(TOP_RTL),$(TOP_SDC),$(call cell_libraries,SS) $(SRAM_LIB) $(SLICE_DIR)/views/rfc_slice.slow.lib,)
+
+# LAYOUT
+# Every stage reads the constraints with the test pins free, so placement and repair also see
+# the shift paths. The timing views leave out the ports' driving cells.
+# $(1) block, $(2) stage script, $(3) constraints, $(4) log name, $(5) further environment
+define layout
+	mkdir -p $(BUILD)/$(1)
+	BUILD=$(BUILD)/$(1) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) SDC=$(abspath $(3)) \
+	SDC_TEST_PINS_FREE=1 $(5) laypnr -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(4).log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(4).log; exit 1; }
+endef
+
+SLICE_COMMON := flow/lib/setup.tcl flow/rfc_slice/setup.tcl
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/synth.v flow/rfc_slice/floorplan.tcl flow/scan/swap.tcl $(SLICE_COMMON)
+	$(call layout,rfc_slice,floorplan,$(SLICE_SDC),floorplan)
+	grep -E "^slice:|^scan:" $(SLICE_DIR)/floorplan.log
+
+$(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/floorplan.odb flow/rfc_slice/pdn.tcl $(SLICE_COMMON)
+	$(call layout,rfc_slice,pdn,$(SLICE_SDC),pdn)
+
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/pdn.odb flow/rfc_slice/place.tcl flow/scan/stitch.tcl $(SLICE_COMMON)
+	$(call layout,rfc_slice,place,$(SLICE_SDC),place)
+	grep -E "^scan:|^Design area|^wns|^tns|^worst slack" $(SLICE_DIR)/place.log
+
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/place.odb flow/rfc_slice/clock.tcl $(SLICE_COMMON)
+	$(call layout,rfc_slice,clock,$(SLICE_SDC),clock)
+	grep -E "CTS-0901|hold buffers|^worst slack|^tns|^Design area" $(SLICE_DIR)/clock.log
+
+$(SLICE_DIR)/views/rfc_slice.%.lib: $(SLICE_DIR)/cts.odb flow/rfc_slice/abstract.tcl $(SLICE_COMMON)
+	$(call layout,rfc_slice,abstract,$(SLICE_SDC),abstract_$*,CORNER=$* SDC_NO_DRIVING_CELL=1)
+
+$(SLICE_DIR)/views/rfc_slice.lef: $(SLICE_DIR)/views/rfc_slice.slow.lib
+
+TOP_COMMON := flow/lib/setup.tcl flow/rfc_top/setup.tcl
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS) $(TOP_COMMON) flow/rfc_top/place.tcl \
+    flow/rfc_top/floorplan.tcl flow/rfc_top/pdn.tcl flow/pins/place_pins.tcl $(wildcard flow/pins/*.ports) \
+    flow/scan/swap.tcl flow/scan/stitch.tcl
+	$(call layout,rfc_top,place,$(TOP_SDC),place)
+	grep -E "^clamps:|^scan:|^Design area|^wns|^tns|^worst slack" $(TOP_DIR)/place.log
+
+# EQUIVALENCE
+space := $(subst ,, )
+comma := ,
+
+# The checker refuses inputs in its working folder and paths through a link, so it runs in the
+# real folder with everything it reads in in/.
+$(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/place.odb $(SLICE_RTL) tools/eqcheck.job.in flow/lib/equivalence_netlist.tcl
+	rm -rf $(SLICE_DIR)/eqcheck
+	mkdir -p $(SLICE_DIR)/eqcheck/in
+	gatesyn ref --top rfc_slice --lib "$(call cell_libraries,SS) $(SRAM_LIB)" --remove-port scan_out \
+	  --findings $(SLICE_DIR)/eqcheck/in/findings.txt -o $(SLICE_DIR)/eqcheck/in/ref.v $(SLICE_RTL) \
+	  > $(SLICE_DIR)/eqcheck/ref.log 2>&1 || { tail -20 $(SLICE_DIR)/eqcheck/ref.log; exit 1; }
+	BUILD=$(SLICE_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) BLOCK=rfc_slice STAGE=place \
+	NETLIST=$(SLICE_DIR)/eqcheck/in/net.v laypnr -exit flow/lib/equivalence_netlist.tcl \
+	  > $(SLICE_DIR)/eqcheck/netlist.log 2>&1 || { tail -20 $(SLICE_DIR)/eqcheck/netlist.log; exit 1; }
+	cp -r $(SLICE_DIR)/stages $(SLICE_DIR)/eqcheck/in/stages
+	sed -e 's|@TOP@|rfc_slice|' -e 's|@CLOCKS@|clk|' -e 's|@RESET@|rst_n|' -e 's|@CONTROL_RULE@|on|' \
+	  -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	  -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(call cell_libraries,SS) $(SRAM_LIB)))'|" \
+	  tools/eqcheck.job.in > $(SLICE_DIR)/eqcheck/job.yaml
+	cd $$(realpath $(SLICE_DIR)/eqcheck) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; test $$status -eq 0
+	touch $@
