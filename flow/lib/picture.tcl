@@ -1,0 +1,8 @@
+source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+read_physical
+read_def $::env(BUILD)/place.def
+
+# The supply straps cover most of the view, so the picture shows cells, macros and pins only.
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(BUILD)/$::env(BLOCK).png

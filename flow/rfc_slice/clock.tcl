@@ -1,0 +1,39 @@
+source [file dirname [info script]]/setup.tcl
+load_stage_corners place {slow fast}
+read_constraints $::env(SDC)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# The bank inputs get 50 ps more hold at every corner because the typical-only SRAM view
+# understates their hold requirement at the fast corner. The pin value replaces the clock's 8 ps.
+set banks [get_cells -hierarchical -filter "ref_name == $bank_master"]
+set bank_clocks [get_pins -of_objects $banks -filter "direction == input && name == clk"]
+if {[llength $bank_clocks] != 4} {
+  puts "ERROR: found [llength $bank_clocks] bank clock pins"
+  exit 1
+}
+set_clock_uncertainty -hold [expr {8 + $bank_hold_margin}] $bank_clocks
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max
+report_checks -path_delay min
+report_design_area
+fail_on_unconstrained
+
+save_stage cts
