@@ -22,7 +22,8 @@ include tools/flow.mk
 -include models/model.mk
 
 # TARGETS
-.PHONY: all synth slice clock top views counts ci ci-flow ci-eqcheck check-floorplan pictures clean
+.PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-flow ci-eqcheck \
+  ci-early-slice ci-early-top check-clamps check-floorplan pictures clean
 
 all: top
 
@@ -39,10 +40,35 @@ top: $(TOP_DIR)/place.odb
 counts: $(SLICE_DIR)/synth.v $(LANES8_DIR)/synth.v $(TOP_DIR)/synth.v
 	@for dir in $^; do printf "%-40s " $$dir; grep -m1 "\[FLOW-040\]" $$(dirname $$dir)/synth.log | sed 's/.*FLOW-040\] //'; done
 
-ci: ci-flow ci-eqcheck
+# CONTINUOUS INTEGRATION
+# Each step runs even if an earlier one failed; scripts/run_ci.sh counts them.
+CI_STEPS := ci-function-slice ci-function-top ci-flow ci-eqcheck ci-early-slice ci-early-top
+CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI := $(BUILD)/signoff-ci
 
-ci-flow: $(SLICE_DIR)/place.odb
+ci:
+	scripts/run_ci.sh $(CI_STEPS)
+
+ci-function-slice:
+	signoff run signoff/rfc_slice.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/rfc_slice
+
+ci-function-top:
+	signoff run signoff/rfc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/rfc_top
+
+ci-flow: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 	$(MAKE) check-floorplan BLOCK=rfc_slice
+	$(MAKE) check-floorplan BLOCK=rfc_top
+	$(MAKE) check-clamps
+
+ci-early-slice: $(SLICE_DIR)/place.def
+	signoff run signoff/rfc_slice.toml --early $(SLICE_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/rfc_slice.early
+
+ci-early-top: $(TOP_DIR)/place.def
+	signoff run signoff/rfc_top.toml --early $(TOP_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/rfc_top.early
+
+check-clamps: $(TOP_DIR)/place.def
+	DEF=$(TOP_DIR)/place.def SLICE_LEF=$(SLICE_DIR)/views/rfc_slice.lef FLOW_DIR=$(CURDIR)/flow \
+	  openroad -exit -no_splash scripts/check_clamps.tcl
 
 ci-eqcheck: $(SLICE_DIR)/eqcheck/passed
 
@@ -63,3 +89,6 @@ pictures: $(SLICE_DIR)/place.odb
 
 clean:
 	rm -rf $(SLICE_DIR) $(LANES8_DIR) $(TOP_DIR)
+
+# Each stage writes its DEF beside its database.
+$(SLICE_DIR)/place.def $(TOP_DIR)/place.def: %.def: %.odb ;

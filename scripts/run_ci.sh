@@ -1,0 +1,22 @@
+#!/bin/bash
+# Runs each CI step in turn, keeps going after a failure, and prints a pass/fail count.
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=""
+for step in "$@"; do
+    start=$(date +%s)
+    if make --no-print-directory "$step"; then
+        passed=$((passed + 1))
+        echo "CI step $step passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $step"
+        echo "CI step $step FAILED in $(( $(date +%s) - start )) s"
+    fi
+done
+if [ -n "$failures" ]; then
+    echo "failed steps:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
