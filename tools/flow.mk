@@ -20,6 +20,21 @@ CORNERS := slow fast typical
 SLICE_VIEWS := $(foreach corner,$(CORNERS),$(SLICE_DIR)/views/rfc_slice.$(corner).lib) $(SLICE_DIR)/views/rfc_slice.lef
 EQUIVALENCE_BUDGET ?= 420
 
+# CONTENT STAMPS
+# A stage depends on the hashes of its committed inputs, so a fresh checkout or a touched file with the
+# same content does not redo it. Each stamp is rewritten only when its file's content changes.
+STAMP_DIR := $(BUILD)/stamps
+content = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(STAMP_DIR)/%.sha256
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
 # $(1) folder, $(2) top, $(3) sources, $(4) constraints, $(5) libraries, $(6) parameters
 define synthesize
@@ -30,13 +45,13 @@ define synthesize
 	grep -E "FLOW-040|^cells|^registers|^area|^worst slack" $(1)/synth.log
 endef
 
-$(SLICE_DIR)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+$(SLICE_DIR)/synth.v: $(call content,$(SLICE_RTL)) $(call content,$(SLICE_SDC)) $(call content,tools/synth.tcl)
 	$(call synthesize,$(SLICE_DIR),rfc_slice,$(SLICE_RTL),$(SLICE_SDC),$(call cell_libraries,SS) $(SRAM_LIB),)
 
-$(LANES8_DIR)/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+$(LANES8_DIR)/synth.v: $(call content,$(SLICE_RTL)) $(call content,$(SLICE_SDC)) $(call content,tools/synth.tcl)
 	$(call synthesize,$(LANES8_DIR),rfc_slice,$(SLICE_RTL),$(SLICE_SDC),$(call cell_libraries,SS) $(SRAM_LIB),LANES=8)
 
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_DIR)/views/rfc_slice.slow.lib
+$(TOP_DIR)/synth.v: $(call content,$(TOP_RTL)) $(call content,$(TOP_SDC)) $(call content,tools/synth.tcl) $(SLICE_DIR)/views/rfc_slice.slow.lib
 	$(call synthesize,$(TOP_DIR),rfc_top,$(TOP_RTL),$(TOP_SDC),$(call cell_libraries,SS) $(SRAM_LIB) $(SLICE_DIR)/views/rfc_slice.slow.lib,)
 
 # LAYOUT
@@ -52,31 +67,31 @@ endef
 
 SLICE_COMMON := flow/lib/setup.tcl flow/rfc_slice/setup.tcl
 
-$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/synth.v flow/rfc_slice/floorplan.tcl flow/scan/swap.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/synth.v $(call content,flow/rfc_slice/floorplan.tcl) $(call content,flow/scan/swap.tcl) $(call content,$(SLICE_COMMON))
 	$(call layout,rfc_slice,floorplan,$(SLICE_SDC),floorplan)
 	grep -E "^slice:|^scan:" $(SLICE_DIR)/floorplan.log
 
-$(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/floorplan.odb flow/rfc_slice/pdn.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/floorplan.odb $(call content,flow/rfc_slice/pdn.tcl) $(call content,$(SLICE_COMMON))
 	$(call layout,rfc_slice,pdn,$(SLICE_SDC),pdn)
 
-$(SLICE_DIR)/place.odb: $(SLICE_DIR)/pdn.odb flow/rfc_slice/place.tcl flow/scan/stitch.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/pdn.odb $(call content,flow/rfc_slice/place.tcl) $(call content,flow/scan/stitch.tcl) $(call content,$(SLICE_COMMON))
 	$(call layout,rfc_slice,place,$(SLICE_SDC),place)
 	grep -E "^scan:|^Design area|^wns|^tns|^worst slack" $(SLICE_DIR)/place.log
 
-$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/place.odb flow/rfc_slice/clock.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/place.odb $(call content,flow/rfc_slice/clock.tcl) $(call content,$(SLICE_COMMON))
 	$(call layout,rfc_slice,clock,$(SLICE_SDC),clock)
 	grep -E "CTS-0901|hold buffers|^worst slack|^tns|^Design area" $(SLICE_DIR)/clock.log
 
-$(SLICE_DIR)/views/rfc_slice.%.lib: $(SLICE_DIR)/cts.odb flow/rfc_slice/abstract.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/views/rfc_slice.%.lib: $(SLICE_DIR)/cts.odb $(call content,flow/rfc_slice/abstract.tcl) $(call content,$(SLICE_COMMON))
 	$(call layout,rfc_slice,abstract,$(SLICE_SDC),abstract_$*,CORNER=$* SDC_NO_DRIVING_CELL=1)
 
 $(SLICE_DIR)/views/rfc_slice.lef: $(SLICE_DIR)/views/rfc_slice.slow.lib
 
 TOP_COMMON := flow/lib/setup.tcl flow/rfc_top/setup.tcl
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS) $(TOP_COMMON) flow/rfc_top/place.tcl \
-    flow/rfc_top/floorplan.tcl flow/rfc_top/pdn.tcl flow/pins/place_pins.tcl $(wildcard flow/pins/*.ports) \
-    flow/scan/swap.tcl flow/scan/stitch.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS) $(call content,$(TOP_COMMON)) $(call content,flow/rfc_top/place.tcl) \
+    $(call content,flow/rfc_top/floorplan.tcl) $(call content,flow/rfc_top/pdn.tcl) $(call content,flow/pins/place_pins.tcl) $(call content,$(wildcard flow/pins/*.ports)) \
+    $(call content,flow/scan/swap.tcl) $(call content,flow/scan/stitch.tcl)
 	$(call layout,rfc_top,place,$(TOP_SDC),place)
 	grep -E "^clamps:|^scan:|^Design area|^wns|^tns|^worst slack" $(TOP_DIR)/place.log
 
@@ -86,7 +101,7 @@ comma := ,
 
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with everything it reads in in/.
-$(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/place.odb $(SLICE_RTL) tools/eqcheck.job.in flow/lib/equivalence_netlist.tcl
+$(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/place.odb $(call content,$(SLICE_RTL)) $(call content,tools/eqcheck.job.in) $(call content,flow/lib/equivalence_netlist.tcl)
 	rm -rf $(SLICE_DIR)/eqcheck
 	mkdir -p $(SLICE_DIR)/eqcheck/in
 	gatesyn ref --top rfc_slice --lib "$(call cell_libraries,SS) $(SRAM_LIB)" --remove-port scan_out \
