@@ -38,6 +38,7 @@
       "rtl/rfc_top_bitmap.sv",
       "rtl/rfc_top_frames.sv",
       "rtl/rfc_top_ingest.sv",
+      "rtl/rfc_top_landing.sv",
       "rtl/rfc_top_line.sv",
       "rtl/rfc_top_merge.sv",
       "rtl/rfc_top_power.sv",
