@@ -35,7 +35,6 @@ proc option_of {call name} {
 set slice_domain ""
 set slice_power ""
 set slice_ground ""
-set isolation_signal ""
 foreach call $upf_calls {
   set command [lindex $call 0]
   if {$command eq "create_power_domain" && [option_of $call -elements] ne ""} {
@@ -43,6 +42,10 @@ foreach call $upf_calls {
     set slice_names [option_of $call -elements]
   }
 }
+
+# A strategy with -elements covers the listed slices. One without covers the whole domain.
+set isolation_signals {}
+set strategies 0
 foreach call $upf_calls {
   set command [lindex $call 0]
   if {$command eq "set_domain_supply_net" && [lindex $call 1] eq $slice_domain} {
@@ -50,19 +53,35 @@ foreach call $upf_calls {
     set slice_ground [option_of $call -primary_ground_net]
   }
   if {$command eq "set_isolation" && [option_of $call -domain] eq $slice_domain} {
-    set isolation_signal [option_of $call -isolation_signal]
-    set isolation_sense [option_of $call -isolation_sense]
-    set clamp_value [option_of $call -clamp_value]
-    set applies_to [option_of $call -applies_to]
+    incr strategies
+    set name [lindex $call 1]
+    if {[option_of $call -clamp_value] ne "0" || [option_of $call -isolation_sense] ne "low" ||
+        [option_of $call -applies_to] ne "outputs"} {
+      puts "clamps: FAIL, isolation $name in $upf_file is not an active-low clamp to 0 on outputs"
+      exit 1
+    }
+    set covered [option_of $call -elements]
+    if {$covered eq ""} {
+      set covered $slice_names
+    }
+    foreach element $covered {
+      if {[dict exists $isolation_signals $element]} {
+        puts "clamps: FAIL, $element is covered by two isolation strategies in $upf_file"
+        exit 1
+      }
+      dict set isolation_signals $element [option_of $call -isolation_signal]
+    }
   }
 }
-if {$slice_domain eq "" || $slice_power eq "" || $isolation_signal eq ""} {
+if {$slice_domain eq "" || $slice_power eq "" || $strategies == 0} {
   puts "clamps: FAIL, $upf_file names no switched domain with supplies and isolation"
   exit 1
 }
-if {$clamp_value ne "0" || $isolation_sense ne "low" || $applies_to ne "outputs"} {
-  puts "clamps: FAIL, the isolation in $upf_file is not an active-low clamp to 0 on outputs"
-  exit 1
+foreach name $slice_names {
+  if {![dict exists $isolation_signals $name] || [dict get $isolation_signals $name] eq ""} {
+    puts "clamps: FAIL, $name has no isolation signal in $upf_file"
+    exit 1
+  }
 }
 
 # DESIGN
@@ -111,10 +130,10 @@ proc trace_driver {net} {
     if {[string match "QN" [[$driver getMTerm] getName]]} {
       incr inversions
     }
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
       return [list $net [$inst getName] $inversions]
     }
-    if {[string match "INV*" $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
     }
     foreach iterm [$inst getITerms] {
@@ -176,7 +195,7 @@ foreach name $slice_names {
     if {$inversions % 2} {
       fail "clamp [$clamp getName] of $pin sees the enable inverted"
     }
-    dict incr roots "[$root_net getName] $root_driver"
+    dict set roots $name "[$root_net getName] $root_driver" 1
     if {$placed && [$clamp isPlaced]} {
       set box [$clamp getBBox]
       set above [ord::dbu_to_microns [expr {[$box yMin] - [$slice_box yMax]}]]
@@ -188,15 +207,29 @@ foreach name $slice_names {
   }
 }
 
-# All clamps must share one enable, and that is the UPF's isolation signal: the net itself or,
-# where synthesis renamed the net, the register that drives it.
-if {[dict size $roots] != 1} {
-  fail "the clamps have [dict size $roots] enable sources: [dict keys $roots]"
-} else {
-  lassign [lindex [dict keys $roots] 0] root_net root_driver
-  if {$root_net ne $isolation_signal && ![string match "*$isolation_signal*" $root_driver]} {
-    fail "the clamp enable comes from $root_driver on $root_net, not from $isolation_signal"
+# The clamps of one slice share one enable, which is the slice's isolation signal: the net
+# itself or, where synthesis renamed the net, the register that drives it. The netlist
+# separates hierarchy with a dot and may escape the bus brackets.
+set enable_sources {}
+foreach name $slice_names {
+  if {![dict exists $roots $name]} continue
+  set sources [dict keys [dict get $roots $name]]
+  if {[llength $sources] != 1} {
+    fail "the clamps of $name have [llength $sources] enable sources: $sources"
+    continue
   }
+  lassign [lindex $sources 0] root_net root_driver
+  set signal [string map {/ .} [dict get $isolation_signals $name]]
+  set net_name [string map {\\ ""} $root_net]
+  set driver_name [string map {\\ ""} $root_driver]
+  set register_name [lindex [split $driver_name \$] 0]
+  if {$net_name ne $signal && $register_name ne $signal} {
+    fail "the clamp enable of $name comes from $root_driver on $root_net, not from $signal"
+  }
+  if {[lindex $sources 0] in $enable_sources} {
+    fail "the clamps of $name share their enable source [lindex $sources 0] with another slice"
+  }
+  lappend enable_sources [lindex $sources 0]
 }
 if {$clamp_count != $expected_clamps} {
   fail "$clamp_count clamped slice outputs instead of $expected_clamps"
@@ -231,5 +264,5 @@ if {[llength $failures]} {
   puts "clamps: FAIL, [llength $failures] of the checks above, $clamp_count clamps found"
   exit 1
 }
-puts "clamps: PASS, $clamp_count clamps on $isolation_signal, $supplies"
+puts "clamps: PASS, $clamp_count clamps on [llength [lsort -unique [dict values $isolation_signals]]] isolation signals, $supplies"
 exit 0

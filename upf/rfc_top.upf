@@ -32,10 +32,32 @@ add_pst_state SLICES_OFF -pst rfc_pst -state {ON OFF GND}
 
 # ISOLATION
 # The clamps are AND2 cells that the RTL instantiates in rfc_clamp, in the parent next to each
-# slice, so this strategy describes them and no tool is to insert cells for it. A clamped output
-# reads 0 while the registered clamp_enable_n is low.
-set_isolation iso_slice_outputs -domain PD_SLICE -applies_to outputs \
-  -isolation_power_net VDD -isolation_ground_net VSS \
-  -clamp_value 0 -isolation_signal clamp_enable_n -isolation_sense low -location parent
+# slice, so these strategies describe them and no tool is to insert cells for them. Each slice
+# has its own clamp enable register, so each slice has its own strategy. A clamped output reads
+# 0 while its registered enable is low.
+set_isolation iso_slice0_outputs -domain PD_SLICE -elements {u_slice0} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[0]} -isolation_sense low -location parent
+set_isolation iso_slice1_outputs -domain PD_SLICE -elements {u_slice1} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[1]} -isolation_sense low -location parent
+set_isolation iso_slice2_outputs -domain PD_SLICE -elements {u_slice2} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[2]} -isolation_sense low -location parent
+set_isolation iso_slice3_outputs -domain PD_SLICE -elements {u_slice3} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[3]} -isolation_sense low -location parent
+set_isolation iso_slice4_outputs -domain PD_SLICE -elements {u_slice4} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[4]} -isolation_sense low -location parent
+set_isolation iso_slice5_outputs -domain PD_SLICE -elements {u_slice5} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[5]} -isolation_sense low -location parent
+set_isolation iso_slice6_outputs -domain PD_SLICE -elements {u_slice6} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[6]} -isolation_sense low -location parent
+set_isolation iso_slice7_outputs -domain PD_SLICE -elements {u_slice7} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
+  -isolation_signal {u_power/clamp_enable_n[7]} -isolation_sense low -location parent
 
 # Both domains run at the same voltage, so there are no level shifters, and no state is retained.

@@ -137,11 +137,23 @@ puts "floorplan: $added_taps taps added in short rows"
 
 # CLAMP BANDS
 # The clamps of each slice are held in a band just north of its pins, so every slice output
-# reaches its clamp over a short wire before it leaves the switched domain.
+# reaches its clamp over a short wire before it leaves the switched domain. The slice's
+# clamp-enable register and its landing and ready registers share the band, because their
+# other ends are in the router and the write merge, which would pull them across the die.
 set band_utilisation 0.5
 set band_rows_most 0
+set all_insts [$block getInsts]
 foreach inst $slices {
+  set index [string range [$inst getName] [string length u_slice] end]
+  set landing_prefix "g_landing\[$index\]."
   set clamps {}
+  foreach other $all_insts {
+    set name [string map {\\ {}} [$other getName]]
+    if {[string first $landing_prefix $name] == 0} {
+      lappend clamps $other
+    }
+  }
+  set landing_count [llength $clamps]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
@@ -152,6 +164,24 @@ foreach inst $slices {
       }
     }
   }
+
+  # The slice's own clamp-enable register, found through the enable pin of its last clamp
+  # and any inverter or buffer in front of it, goes into the band as well.
+  set enable_net [[[lindex $clamps end] findITerm B] getNet]
+  for {set step 0} {$step < 3 && $enable_net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$enable_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend clamps $driver
+    incr landing_count
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    set enable_net [[$driver findITerm A] getNet]
+  }
+
   set clamp_area 0.0
   foreach clamp $clamps {
     set master [$clamp getMaster]
@@ -168,7 +198,46 @@ foreach inst $slices {
     $group addInst $clamp
   }
   set band_rows_most [expr {max($band_rows_most, $band_rows)}]
-  puts "floorplan: [llength $clamps] clamps of [$inst getName] in $band_rows rows"
+  puts "floorplan: [expr {[llength $clamps] - $landing_count}] clamps and $landing_count register cells of [$inst getName] in $band_rows rows"
+}
+
+# TRANSIT BANDS
+# The merge's transit registers of the two slices of each column are held in a band of the
+# strip straight above the column, just above the northern clamp band, so the flight from a
+# southern slice to the merge is split into two cycles. Their loads are the line slots in
+# the merge, which would otherwise pull them next to it. Regions are closed to other cells,
+# so each band is only as tall as its cells need.
+set transit_bottom [expr {$strip_bottom + $halo_y + ($band_rows_most + 1) * $row_height}]
+for {set column 0} {$column < 4} {incr column} {
+  set members {}
+  foreach inst $slices {
+    set index [string range [$inst getName] [string length u_slice] end]
+    if {$index % 4 != $column} continue
+    set prefixes [list "u_merge.g_line\[$index\].u_line.transit_" "u_merge.g_line\[$index\].u_line.u_transit_"]
+    foreach other $all_insts {
+      set name [string map {\\ {}} [$other getName]]
+      foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+          lappend members $other
+        }
+      }
+    }
+  }
+  set member_area 0.0
+  foreach member $members {
+    set master [$member getMaster]
+    set member_area [expr {$member_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set transit_rows [expr {int(ceil($member_area / $band_utilisation / $slice_width / $row_height))}]
+  set x [expr {$west_margin + $column * $slice_pitch_x}]
+  set region [odb::dbRegion_create $block transit_column$column]
+  odb::dbBox_create $region [dbu $x] [dbu $transit_bottom] [dbu [expr {$x + $slice_width}]] \
+    [dbu [expr {$transit_bottom + $transit_rows * $row_height}]]
+  set group [odb::dbGroup_create $region transit_column$column]
+  foreach member $members {
+    $group addInst $member
+  }
+  puts "floorplan: [llength $members] transit cells of column $column in $transit_rows rows"
 }
 
 # BLOCKAGES

@@ -52,6 +52,9 @@ source $flow_dir/scan/stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# The clamps and their nets are held, so repair works on the paths behind the landing registers.
+repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 

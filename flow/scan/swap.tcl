@@ -2,7 +2,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # The scan twins have two more pins, which dbInst swapMaster refuses, so each flop is
-# rebuilt under its own name with the same nets on D, CLK and QN.
+# rebuilt under its own name with the same nets on D, CLK and QN, and in the same placement
+# group, so a region that the floorplan gave it still holds.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -15,8 +16,12 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$flop findITerm $pin] connect $net
