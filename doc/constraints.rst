@@ -223,9 +223,10 @@ the domain, its supplies and the isolation signal from the UPF and requires that
 
 - every output pin of a PD_SLICE element drives exactly one ``AND2x2_ASAP7_75t_L`` and
   nothing else,
-- the other input of every clamp traces back through buffers and an even number of
-  inversions to one source, the isolation signal (or the register that drives it where
-  synthesis renamed the net),
+- the other input of every clamp of one slice traces back through buffers and an even
+  number of inversions to one source, that slice's own bit of the isolation signal (or the
+  register that drives it where synthesis renamed the net), and no two slices share a
+  source,
 - there are exactly 1,760 clamps,
 - in a placed database, every clamp lies within 5 um above its slice and inside its width,
   and every slice supply pin is on VDD_SW or VSS.

@@ -139,7 +139,7 @@ requirement was eased.
      - One missing block, for example after a decode error, leaves its frame
        incomplete. The first block of the frame two later then waits at the
        router for ever.
-     - medium
+     - high
      - Open. The port stalls until ``rst_n``, and the case is listed as a
        known weakness in the interface.
      - none
@@ -168,3 +168,32 @@ requirement was eased.
      - Exact bits for all eight rows that have counts, about 2,048 more
        flip-flops at the top.
      - orders (128x128 superblock order)
+   * - R17
+     - One parity bit cannot tell a late block of the retiring frame from the
+       first block of the frame after the newest. If a sender interleaves two
+       frames on one port, the late block is taken as a new frame that waits
+       for the frame it belongs to, and the port hangs. The release model
+       showed the trace.
+     - high
+     - Frames never interleave on one port. The interface requires every
+       block of a frame to be sent before the first block of the next frame
+       of that context.
+     - make model (switch ``SENDER_INTERLEAVES`` must fail), frames
+   * - R18
+     - A slice reset in mid-tile left the write merge holding that slice's
+       descriptor, part of a line and its permits, so the slice's next words
+       were written into the old tile.
+     - high
+     - The merge clears each slice's landing, transit, line and permit state
+       while that slice's reset is held, as the interface states.
+     - resets (slice reset alone in mid-traffic)
+   * - R19
+     - One clamp-enable register fed all 1,760 clamps, and the slices' outputs
+       flew straight from the clamps to the write merge in the north-east
+       strip, up to about 650 um away. Placed timing missed by 686 ps.
+     - high
+     - Each slice has its own clamp-enable register, a landing register stage
+       just after its clamps and a transit stage in the strip above it. The
+       write path grows by two cycles and the credit loop by one, which six
+       credits still cover.
+     - runs r03 and r04 (top placement)

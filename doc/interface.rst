@@ -667,12 +667,14 @@ The slice has 377 input and 220 output pins. The top computes ``tile_x =
   incomplete slots of context N with parity ``tag[17]``. It is sent to all
   eight slices at once, takes one credit in each and sits in the queue in
   order with the port's blocks.
-* ``desc_valid`` and ``pk_valid`` are one-cycle pulses, one per descriptor or
-  word. ``desc_ready`` and ``pk_ready`` are permissions that the slice acts on
-  after registering them. When the top lowers one at edge t, the slice loads
-  no further item into its output register after edge t+1. The top therefore
-  still receives the items loaded at edges t and t+1, which reach its capture
-  registers at edges t+1 and t+2.
+* ``desc_valid`` with ``desc_ready`` and ``pk_valid`` with ``pk_ready`` are
+  valid/ready pairs. Valid stays high with stable data until a cycle in which
+  ready is high, and the item is handed over at the edge that ends that cycle.
+  The slice uses both readies without a pin register. The top drives them from
+  ready registers beside the slice, loaded one edge after the write merge
+  gives a permit, and the item lands in a register beside the slice at the
+  hand-over edge. The merge gives a permit only for an item it has room for,
+  counting every permit whose item may still be on its way.
 * A tile's words follow its descriptor. There are ``4 x lines`` words with
   ``pk_last`` on the last, and the descriptor of the next tile may come
   before that last word.
@@ -728,9 +730,10 @@ No port accepts a transfer while the logic behind it is in reset:
 A slice reset is meant for power-down, with all slices idle. In mid-traffic
 it loses the blocks and tiles held in the slices and the words in flight from
 them. Those tiles are not released and their frames do not complete, and the
-tracking entries of tiles whose stream was cut stay in use. No answer is
-released early, and no write carries data of two tiles. Full recovery takes
-``rst_n``.
+tracking entries of tiles whose stream was cut stay in use. A write of that
+slice that the merge has already queued for the AXI port is issued on both
+channels, and the writes not yet queued are dropped. No answer is released
+early, and no write carries data of two tiles. Full recovery takes ``rst_n``.
 
 Power-up and power-down
 =======================

@@ -64,7 +64,10 @@ router, which checks the frame logic and a credit counter for the pair (port,
 slice) and launches the block on the port's broadcast bus with a one-hot slice
 valid. All slice inputs and outputs are registered at the slice pins, and the
 wire between the router register and the slice input register is a whole
-cycle of flight with no logic in it.
+cycle of flight with no logic in it. Each port's broadcast register has one
+copy for the western four slices and one for the eastern four, so that the
+copy for the far slices can sit between the skid buffer and them. ``share0``
+is registered again per half in the same way.
 
 In the slice, each port has its own input queue, bypassed when empty. An
 arbiter takes one head per cycle and looks it up in the 20-slot tile table in
@@ -221,12 +224,76 @@ lines (320 bytes). The smallest tile is 160 bits, one line.
 Write merge and tracking table
 ==============================
 
-In the top, each slice has a descriptor register and a 512-bit line buffer
-that collects four packed words. Each line is written as its own single-beat
-AXI write, so lines of different slices can follow each other without
-interleaving a burst. The header is a single-beat write with eight strobe
-bytes. Requests are served round robin over the slices. The address and strobe
-format is in the Inhambane-RFC interface, section AXI write port.
+Every clamped slice output except scan passes a landing register placed in
+the slice's clamp band, next to the slice's own clamp-enable register. The path
+from the slice's output register through the clamp to the landing register
+stays short. In the same way, the merge's ``desc_ready`` and ``pk_ready`` cross
+the die as permits and are registered again in the band, and these ready
+registers drive the slice pins. Credits, ``err`` and ``idle`` go from the
+landing register straight to the router and the register block. The flight
+from the south-western band to the merge is about 650 um, more than a cycle at
+the slow corner, so descriptors and words pass a second register (the transit
+register) at the merge's input. The floorplan holds the transit registers in
+a band of the strip above the slice's column, which splits the flight from a
+southern slice into two cycles.
+
+In the merge, each slice has a tile register and one 512-bit line slot of four
+packed words. The transit register holds the descriptor until its header has
+left, since a descriptor permit is given only while none is held. Each line is
+written as its
+own single-beat AXI write, so lines of different slices can follow each other
+without interleaving a burst. The header is a single-beat write with eight
+strobe bytes. Requests are served round robin over the slices. The address and
+strobe format is in the Inhambane-RFC interface, section AXI write port.
+
+A permit given at edge P reaches the slice pin in cycle P+1, so the item it
+lets through is handed over at edge P+2, is in the landing register in cycle
+P+2 and in the transit register in cycle P+3. Until then the merge counts the
+permit as an item in flight:
+
+* A descriptor permit is given only while no descriptor is held and no
+  descriptor permit is in flight, so the merge asks for a descriptor every
+  fourth cycle until one comes.
+* A word permit is given while the tile has more words left than permits in
+  flight and the slot has a free place beyond them. A slot whose write is done
+  in the current cycle counts as empty. Up to four word permits are in flight.
+
+One slot is enough for the full rate. Four words and their write take about
+ten cycles a line, so a tile of five lines (incompressible) leaves its slice in
+about 60 cycles, and the two ports deliver one tile to each slice every 64
+cycles.
+
+A write is done one edge after both the AW and the W register have taken it,
+so the AXI readies drive only the channel registers and the done flags.
+
+The write path, counted from the edge T at which the slice hands over an item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - T
+     - descriptor or word in the landing register
+   * - T+1
+     - descriptor or word in the transit register
+   * - T+2
+     - descriptor held, or word in its line slot
+   * - T+3
+     - descriptor: tracking entry taken and address pipeline started (at the
+       earliest)
+   * - T+4
+     - last word of a line: line in the AW and W registers (at the earliest)
+   * - T+10
+     - descriptor: tile register loaded with the addresses, header requested
+   * - T+12
+     - descriptor: header in the AW and W registers (at the earliest)
+
+Counted from the edge at which the slice loads its output register, the
+landing and transit registers add two cycles to each of these paths against
+a merge that reads the clamps directly, and the ready register adds one cycle
+between a permit and the transfer it allows.
 
 The descriptor allocates an entry of the 32-entry tracking table (its index is
 the AWID) and loads it with the tile's write count, the lines given by its
@@ -380,10 +447,12 @@ the supplies and the clamps, and netlists, grid and LVS follow it.
 
 Each slice output passes an ``rfc_clamp`` AND2 cell (``AND2x2_ASAP7_75t_L``)
 in the top, placed just outside the slice's pins, so a clamped output reads 0.
-There are 220 outputs a slice, 1,760 clamps in all, driven by one enable
-through a buffer tree. The power-control register CTRL in the core domain
-holds ``iso`` (clamps set) and ``slice_reset``, both set by ``rst_n``. The
-slice reset pin and the clamp enable are each registered in the top.
+There are 220 outputs a slice, 1,760 clamps in all. Each slice's clamps are
+driven by its own copy of the clamp-enable register (``clamp_enable_n[k]``),
+so every enable tree stays beside its slice. The power-control register CTRL
+in the core domain holds ``iso`` (clamps set) and ``slice_reset``, both set
+by ``rst_n``. The slice reset pin and the eight clamp enables are registered
+in the top, all from the same CTRL state.
 ``test_mode`` opens the clamps and releases the slice reset, so scan can shift
 through the slices. Both ingest ports are not ready while a slice is in reset
 or clamped. The power-up and power-down sequences are in the Inhambane-RFC
@@ -441,9 +510,11 @@ registers, router, bitmap, registers and write merge.
   212.0 um.
 * Aspect ratio 540 / 212 = 2.55, long side north.
 
-The top's cells are estimated at about 12,700 flip-flops (4,630 um2), 12,000
-other cells (1,080 um2) and 1,760 clamps (154 um2), about 5,900 um2. The
-north strip alone is 12,960 um2, about 45% full with all of them, and the
+The top's cells are estimated at about 21,400 flip-flops (7,800 um2), 12,000
+other cells (1,080 um2) and 1,760 clamps (154 um2), about 9,000 um2. The
+floorplan script sizes the north strip from the synthesized cell area to be
+about 45% full with all of them (24.0 um in the outline above grows to about
+37 um), and the
 channels give another 12,800 um2 for repeaters and clamps. The clamps of the
 southern row are placed in the channel between the rows and those of the
 northern row along the south edge of the strip.
@@ -571,8 +642,9 @@ uncertainty, 970 ps. The top's part is the longer one:
   the pin-to-register wire and the register's setup, so an input goes
   straight to a register.
 * Slice to top. An output comes straight from a register and reaches its pin
-  within 370 ps. The top's clamp (about 20 ps), the flight to the capture
-  register and its setup then have 600 ps.
+  within 370 ps. The top's clamp (about 20 ps), the short wire to the landing
+  register in the clamp band and its setup then have 600 ps. The landing
+  register has the next cycle for the flight to the router or the merge.
 
 The slice constraints therefore carry an input delay of 600 ps on all input
 pins and an output delay of 600 ps on all output pins, against ``clk``.
@@ -624,16 +696,19 @@ Flip-flops the plan names at the top:
 
    * - Group
      - Flip-flops
-   * - skid buffers (2 x 2 x 181) and router registers (2 x 187)
-     - 1,100
-   * - credit counters and capture
-     - 64
+   * - skid buffers (2 x 2 x 181) and router registers (2 x 366)
+     - 1,460
+   * - credit counters
+     - 48
+   * - landing registers (8 x 214), ready registers (8 x 2) and transit
+       registers (8 x 210)
+     - 3,400
    * - frame registers, staged and active (8 x 89), frame state
      - 780
    * - bitmap bits (2 x 8 x 256) and counts
      - 4,280
-   * - descriptor registers (8 x 79) and line buffers (8 x 512)
-     - 4,760
+   * - tile registers (8 x 90) and line slots (8 x 512)
+     - 4,800
    * - tracking table (32 x 26)
      - 830
    * - AW, W and B registers
@@ -641,7 +716,7 @@ Flip-flops the plan names at the top:
    * - registers, status pipeline, power control
      - 250
    * - total in ``clk``
-     - about 12,700
+     - about 16,500
    * - register-port interface in ``reg_clk``
      - about 90
 
