@@ -229,13 +229,13 @@ the slice's clamp band, next to the slice's own clamp-enable register. The path
 from the slice's output register through the clamp to the landing register
 stays short. In the same way, the merge's ``desc_ready`` and ``pk_ready`` cross
 the die as permits and are registered again in the band, and these ready
-registers drive the slice pins. Credits, ``err`` and ``idle`` go from the
-landing register straight to the router and the register block. The flight
-from the south-western band to the merge is about 650 um, more than a cycle at
-the slow corner, so descriptors and words pass a second register (the transit
-register) at the merge's input. The floorplan holds the transit registers in
-a band of the strip above the slice's column, which splits the flight from a
-southern slice into two cycles.
+registers drive the slice pins. Credits and ``idle`` go from the landing
+register straight to the router and the register block. The flight from the
+south-western band to the merge is about 650 um, more than a cycle at the slow
+corner, so descriptors and words pass a second register (the transit register)
+at the merge's input, and ``err`` passes one on its way to the error counter.
+The floorplan holds the transit registers in a band of the strip above the
+slice's column, which splits the flight from a southern slice into two cycles.
 
 In the merge, each slice has a tile register and one 512-bit line slot of four
 packed words. The transit register holds the descriptor until its header has
@@ -701,7 +701,7 @@ Flip-flops the plan names at the top:
    * - credit counters
      - 48
    * - landing registers (8 x 214), ready registers (8 x 2) and transit
-       registers (8 x 210)
+       registers (8 x 211)
      - 3,400
    * - frame registers, staged and active (8 x 89), frame state
      - 780

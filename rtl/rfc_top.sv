@@ -122,6 +122,7 @@ module rfc_top (
   logic [7:0]          pk_last;
   logic [7:0]          slice_err;
   logic [7:0]          slice_idle;
+  logic [7:0]          transit_err;
   logic [7:0][5:0]     slice_scan_out;
 
   // SLICE INPUTS
@@ -308,7 +309,7 @@ module rfc_top (
     .frame_start_parity (frame_start_parity),
     .armed              (armed),
     .slice_idle         (slice_idle),
-    .slice_err          (slice_err),
+    .slice_err          (transit_err),
     .frame_wait         (frame_wait),
     .frame_number       (router_frame),
     .axi_error          (axi_error),
@@ -891,6 +892,24 @@ module rfc_top (
     );
 
     assign slice_scan_out[k] = clamped[k][219:214];
+  end
+
+  // ERROR TRANSIT
+  // The err pulses pass a second register in the slice's transit band on their way to the
+  // error counter, which splits the flight from the clamp band into two cycles. Each pulse
+  // is counted one cycle later.
+  for (genvar k = 0; k < 8; k++) begin : g_error
+    logic transit_pulse;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        transit_pulse <= 1'b0;
+      end else begin
+        transit_pulse <= slice_err[k];
+      end
+    end
+
+    assign transit_err[k] = transit_pulse;
   end
 
   // SCAN OUTPUTS

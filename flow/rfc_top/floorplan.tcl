@@ -202,18 +202,19 @@ foreach inst $slices {
 }
 
 # TRANSIT BANDS
-# The merge's transit registers of the two slices of each column are held in a band of the
-# strip straight above the column, just above the northern clamp band, so the flight from a
-# southern slice to the merge is split into two cycles. Their loads are the line slots in
-# the merge, which would otherwise pull them next to it. Regions are closed to other cells,
-# so each band is only as tall as its cells need.
+# The transit registers of the two slices of each column, in the merge and on the err path
+# to the error counter, are held in a band of the strip straight above the column, just
+# above the northern clamp band, so the flight from a southern slice is split into two
+# cycles. Their loads in the merge and the register block would otherwise pull them next to
+# those. Regions are closed to other cells, so each band is only as tall as its cells need.
 set transit_bottom [expr {$strip_bottom + $halo_y + ($band_rows_most + 1) * $row_height}]
 for {set column 0} {$column < 4} {incr column} {
   set members {}
   foreach inst $slices {
     set index [string range [$inst getName] [string length u_slice] end]
     if {$index % 4 != $column} continue
-    set prefixes [list "u_merge.g_line\[$index\].u_line.transit_" "u_merge.g_line\[$index\].u_line.u_transit_"]
+    set prefixes [list "u_merge.g_line\[$index\].u_line.transit_" "u_merge.g_line\[$index\].u_line.u_transit_" \
+      "g_error\[$index\].transit_"]
     foreach other $all_insts {
       set name [string map {\\ {}} [$other getName]]
       foreach prefix $prefixes {

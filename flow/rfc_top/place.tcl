@@ -49,12 +49,39 @@ global_placement -density $place_density -skip_io
 source $flow_dir/scan/stitch.tcl
 
 # PLACEMENT
+# Placement and repair put some of the buffers they add into the group of a band's cell,
+# which holds them inside that band, far from the wires they drive. Every added cell
+# therefore leaves its band, and a second placement pass, without timing so that it adds no
+# buffers, moves them out onto their wires.
+set band_members [dict create]
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    dict set band_members [$inst getName] 1
+  }
+}
+
+proc release_added_cells {members} {
+  set released 0
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      if {![dict exists $members [$inst getName]]} {
+        $group removeInst $inst
+        incr released
+      }
+    }
+  }
+  puts "bands: $released added cells released"
+}
+
 global_placement -incremental -timing_driven -density $place_density
+release_added_cells $band_members
+global_placement -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 
 # The clamps and their nets are held, so repair works on the paths behind the landing registers.
 repair_timing -setup -setup_margin 0.0
+release_added_cells $band_members
 detailed_placement
 check_placement -verbose
 
