@@ -665,6 +665,47 @@ for the eight exact rows, which stays under the top's limit of 32,000. The
 first synthesis counts both levels, ``LANES`` is then set to come nearest to
 the slice's figure, and the planned sizes follow the counts.
 
+Cell counts at synthesis
+------------------------
+
+The counts below are synthesis's own, at the SS corner with the three Vt
+flavours and every register kept (run r01 for the first count, commit
+3f63775 for these). The slice is synthesized twice to choose ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Cells
+     - Registers
+     - Area (um2)
+   * - ``rfc_slice``, ``LANES`` 16
+     - 24,195
+     - 7,130
+     - 6,553
+   * - ``rfc_slice``, ``LANES`` 8
+     - 22,460
+     - 6,970
+     - 6,342
+   * - ``rfc_top`` (slices as hard blocks)
+     - 49,240
+     - 17,429
+     - 6,800 of standard cells
+
+``LANES`` stays at 16. It lies 0.8% above the planned 24,000 cells a slice,
+against 6.4% below at 8 lanes, and it keeps the packer's full rate. The planned
+sizes are therefore 24,200 cells a slice and 49,200 at the top, about 243,000
+cells in all with the eight slices.
+
+The top is three times the requirements' estimate. Its registers set the size:
+the eight exact bitmap rows (4,096 flip-flops), the eight line slots (4,096),
+the landing and transit stages that carry the slice outputs across the die
+(about 3,400) and the port, router, tracking and frame registers. Every ASAP7
+flip-flop of the scan family has only a QN output, so each register also
+brings an inverter. The top misses the sign-off size bar of 48,000 cells by
+2.6%, and this is listed as open.
+
 Flip-flops the plan names in a slice:
 
 .. list-table::
@@ -783,23 +824,27 @@ are stitched in layout, by location, after a first global placement.
    * - slice
      - 6 in ``clk``
      - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - about 5,600
-     - about 930
+     - 7,130
+     - 1,188 to 1,189
    * - top
      - 7 in ``clk``
      - ``scan_in[54:48]``, ``scan_out[54:48]``
-     - about 12,700
-     - about 1,810
+     - 17,300
+     - 2,471 to 2,472
    * - top
      - 1 in ``reg_clk``
      - ``scan_in[55]``, ``scan_out[55]``
-     - about 90
-     - about 90
+     - 125
+     - 125
 
 Slice k's chain i is on top pins ``scan_in[6k+i]`` and ``scan_out[6k+i]``,
 and its scan outputs pass the clamps, which ``test_mode`` opens. The chains of
-one clock in one level are balanced to within one flip-flop. The longest chain
-shifts in about 18 us at 100 MHz.
+one clock in one level are balanced to within one flip-flop. The counts are
+those of the placed layouts (runs r02 and r04), after the landing and transit
+stages were added at the top, and the floorplan check holds the slice's chains
+to at most 1,400 flip-flops and the top's to at most 2,600. The longest chain
+shifts in about 25 us at 100 MHz, which a chain count above the 56 scan pins
+cannot shorten.
 
 Verification
 ============

@@ -14,7 +14,7 @@ set targets {
   }
   rfc_top {
     routing_layer M7 block_orientation R0 max_channel 12.0
-    chains {clk 7 reg_clk 1} chain_ports 48 max_chain 1400 max_fanout 32
+    chains {clk 7 reg_clk 1} chain_ports 48 max_chain 2600 max_fanout 32
     pin_sides {enc_* north dec_* north st_* north axi_* north * west}
   }
 }
