@@ -1298,18 +1298,6 @@ module rfc_tb;
       @(negedge clk);
   endtask
 
-  task automatic wait_released(input int ctx, input int serial, input int tile_x, input int tile_y);
-    int key;
-    key = tile_key(ctx, serial, tile_x, tile_y);
-    forever begin
-      if (tiles.exists(key))
-        if (tiles[key].released)
-          break;
-      @(negedge clk);
-    end
-    wait_cycles(RELEASE_DELAY + 1);
-  endtask
-
   // Queries every tile of a frame that the model holds complete.
   task automatic sweep_frame(input int ctx, input int serial);
     frame_record frame;
@@ -1538,20 +1526,22 @@ module rfc_tb;
     program_frame(1, 0, 96, 2, KIND_MIXED);
     power_up();
 
-    // Both contexts at their share of slice 0
-    phase("both contexts at their share of slice 0");
-    push_first_blocks(0, 0, 0, 10, 0);
-    push_first_blocks(1, 1, 0, 10, 0);
-    wait_ports_empty();
+    // Context 0 opens its share of slice 0 back to back
+    // Context 1 takes the four lowest slots first, so context 0 holds slots 4 to 13, and the first
+    // blocks arrive in consecutive cycles, so the share check meets an allocation of the cycle before.
+    phase("context 0 opens its share of slice 0 back to back");
+    push_first_blocks(1, 1, 0, 4, 0);
+    wait_ports_empty_port(1);
     wait_cycles(20);
+    push_first_blocks(0, 0, 0, 11, 0);
+    wait_cycles(40);
 
     // Context 0 over its share, context 1 keeps going
     phase("context 0 over its share, context 1 keeps going");
-    push_first_blocks(0, 0, 0, 1, 80);
     push_rest_blocks(0, 0, 0, 10, 0);
-    push_rest_blocks(1, 1, 0, 10, 0);
+    push_rest_blocks(1, 1, 0, 4, 0);
     for (int x = 0; x < 96; x++)
-      if (x % 8 != 0 || x >= 80)
+      if (x % 8 != 0 || x >= 32)
         push_tile(1, 1, 0, x, 0);
     wait_cycles(40);
     accepted_before = accepted_blocks[1];
@@ -1695,61 +1685,84 @@ module rfc_tb;
   endtask
 
   // RUN: DUPLICATES
-  task automatic run_duplicates();
+  localparam int COPIES_PER_FRAME = 22;
+
+  function automatic void push_copy(int port, int ctx, int serial, int tile_x, int blk, int variant);
     item_t item;
+    item = make_item(ctx, serial, tile_x, 0, blk);
+    item.variant = variant;
+    port_queue[port].push_back(item);
+  endfunction
+
+  // Block rows run across the whole frame, so at 80 columns every slice holds ten open tiles of each
+  // context and uses all its slots. Tiles of slices 0 and 7 get a copy of a landed block while open,
+  // and tile 0 two copies once complete.
+  function automatic void push_rows_with_copies(int port, int ctx, int serial, int delay);
+    frame_record frame;
+    int first;
+    frame = frames[frame_key(ctx, serial)];
+    first = port_queue[port].size();
+    for (int block_row = 0; block_row < 4; block_row++)
+      for (int x = 0; x < frame.cols; x++) begin
+        if (block_row == 2 && (x % 8 == 0 || x % 8 == 7))
+          push_copy(port, ctx, serial, x, 2, VARIANT_DROPPED);
+        for (int block_col = 0; block_col < 4; block_col++)
+          port_queue[port].push_back(make_item(ctx, serial, x, 0, 4 * block_row + block_col));
+        if (block_row == 3 && x == 0) begin
+          push_copy(port, ctx, serial, 0, 15, VARIANT_DROPPED);
+          push_copy(port, ctx, serial, 0, 0, VARIANT_DROPPED);
+        end
+      end
+    port_queue[port][first].gap = delay;
+  endfunction
+
+  task automatic run_duplicates();
     set_axi(5, 20, 0, 100, 100);
     query_percent = 30;
     bring_up();
-    program_frame(0, 0, 16, 2, KIND_MIXED);
-    program_frame(1, 0, 16, 2, KIND_MIXED);
+    program_frame(0, 0, 80, 1, KIND_MIXED);
+    program_frame(1, 0, 80, 1, KIND_MIXED);
     power_up();
 
-    // Before completion, during packing and after release
-    phase("before completion, during packing and after release");
-    for (int c = 0; c < 2; c++) begin
-      for (int b = 0; b < 8; b++)
-        port_queue[c].push_back(make_item(c, 0, 0, 0, b));
-      item = make_item(c, 0, 0, 0, 3);
-      item.variant = VARIANT_DROPPED;
-      port_queue[c].push_back(item);
-      for (int b = 8; b < 16; b++)
-        port_queue[c].push_back(make_item(c, 0, 0, 0, b));
-      item = make_item(c, 0, 0, 0, 15);
-      item.variant = VARIANT_DROPPED;
-      port_queue[c].push_back(item);
-      item.blk = 0;
-      port_queue[c].push_back(item);
-      for (int x = 1; x < 16; x++)
-        push_tile(c, c, 0, x, 0);
+    // Copies in open and complete tiles
+    // The port that starts 16 cycles later takes the odd slots of each slice, so the two frames
+    // give every slot to each context once.
+    for (int serial = 0; serial < 2; serial++) begin
+      phase($sformatf("copies in open and complete tiles, context %0d ahead", 1 - serial));
+      if (serial > 0) begin
+        program_frame(0, serial, 80, 1, KIND_MIXED);
+        program_frame(1, serial, 80, 1, KIND_MIXED);
+      end
+      push_rows_with_copies(0, 0, serial, (serial == 0) ? 16 : 0);
+      push_rows_with_copies(1, 1, serial, (serial == 0) ? 0 : 16);
+      wait_idle(20000);
+      check_counters();
     end
+
+    // Copies after release
+    // Each opens a stale slot, slots 0 to 5 in slice 0. The next frame of the other parity must
+    // leave them alone, and the one after purges them.
+    phase("copies after release");
     for (int c = 0; c < 2; c++) begin
-      wait_released(c, 0, 0, 0);
-      wait_released(c, 0, 9, 0);
-    end
-    for (int c = 0; c < 2; c++) begin
-      item = make_item(c, 0, 0, 0, 6);
-      item.variant = VARIANT_STALE;
-      port_queue[c].push_back(item);
-      item = make_item(c, 0, 9, 0, 2);
-      item.variant = VARIANT_STALE;
-      port_queue[c].push_back(item);
-      for (int x = 0; x < 16; x++)
-        push_tile(c, c, 0, x, 1);
+      push_copy(c, c, 1, 0, 6, VARIANT_STALE);
+      push_copy(c, c, 1, 8, 1, VARIANT_STALE);
+      push_copy(c, c, 1, 16, 9, VARIANT_STALE);
+      push_copy(c, c, 1, 7, 2, VARIANT_STALE);
     end
     wait_idle(10000);
     check_counters();
 
     // Clean frames of the other and then the same parity
     phase("clean frames of the other and then the same parity");
-    for (int serial = 1; serial <= 2; serial++) begin
-      program_frame(0, serial, 16, 2, KIND_MIXED);
-      program_frame(1, serial, 16, 2, KIND_MIXED);
+    for (int serial = 2; serial <= 3; serial++) begin
+      program_frame(0, serial, 16, 1, KIND_MIXED);
+      program_frame(1, serial, 16, 1, KIND_MIXED);
       push_frame(0, 0, serial, ORDER_RASTER);
       push_frame(1, 1, serial, ORDER_RASTER);
       wait_idle(10000);
       check_counters();
     end
-    if (expected_errors != 3 * 2 + 2 * 2)
+    if (expected_errors != 2 * (2 * COPIES_PER_FRAME + 4))
       fail($sformatf("bench: %0d errors expected", expected_errors));
 
     // Write clears
