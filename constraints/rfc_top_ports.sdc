@@ -52,12 +52,23 @@ set_output_delay {*}$reg_clk_arrival -max 1600 $register_outputs
 set_output_delay {*}$reg_clk_arrival -min 0 $register_outputs
 
 # TEST PORTS
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+# The last chain holds the register port's reg_clk flops, so its pins are timed against reg_clk.
+set core_scan_inputs {test_mode scan_en}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 55} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set test_inputs [get_ports $core_scan_inputs]
+set test_outputs [get_ports $core_scan_outputs]
 set_input_delay {*}$clk_arrival -max 2500 $test_inputs
 set_input_delay {*}$clk_arrival -min 0 $test_inputs
 set_output_delay {*}$clk_arrival -max 2500 $test_outputs
 set_output_delay {*}$clk_arrival -min 0 $test_outputs
+set_input_delay {*}$reg_clk_arrival -max 2500 [get_ports {scan_in[55]}]
+set_input_delay {*}$reg_clk_arrival -min 0 [get_ports {scan_in[55]}]
+set_output_delay {*}$reg_clk_arrival -max 2500 [get_ports {scan_out[55]}]
+set_output_delay {*}$reg_clk_arrival -min 0 [get_ports {scan_out[55]}]
 
 if {$sdc_mode ne "shift"} {
   # Scan data is only captured while scan_en is high, which is the shift mode. Functional modes
