@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the SS corner with placement-estimated wires unless
+the stage says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 10 10 10 10 20
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - synthesis, both levels
+     - met (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 6,583 um2, top 6,700 um2 of cells
+   * - r02
+     - slice placement and clock tree
+     - +51.5, +10.1 after the tree
+     - 0
+     - +7.4 after the tree
+     - 0.099 (placement)
+     - not run
+     - 134.35 x 95.04 um, 55.4%
+   * - r03
+     - top placement
+     - -685.5
+     - -307,149
+     - not judged
+     - not run
+     - not run
+     - 584.5 x 227.6 um
+   * - r04
+     - top placement
+     - +27.1
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 584.5 x 230.6 um
+   * - r05
+     - function checks, both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+The layout pictures are ``rfc_slice_place.png`` (run r02) and ``rfc_top_place.png`` (run r04, slices and strip
+only, since the picture is too coarse to draw the top's cells).
