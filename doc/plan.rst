@@ -689,13 +689,13 @@ flavours and every register kept (run r01 for the first count, commit
      - 6,970
      - 6,342
    * - ``rfc_top`` (slices as hard blocks)
-     - 49,240
-     - 17,429
+     - 46,950
+     - 16,744
      - 6,800 of standard cells
 
 ``LANES`` stays at 16. It lies 0.8% above the planned 24,000 cells a slice,
 against 6.4% below at 8 lanes, and it keeps the packer's full rate. The planned
-sizes are therefore 24,200 cells a slice and 49,200 at the top, about 243,000
+sizes are therefore 24,200 cells a slice and 47,000 at the top, about 241,000
 cells in all with the eight slices.
 
 The top is three times the requirements' estimate. Its registers set the size:
@@ -703,8 +703,8 @@ the eight exact bitmap rows (4,096 flip-flops), the eight line slots (4,096),
 the landing and transit stages that carry the slice outputs across the die
 (about 3,400) and the port, router, tracking and frame registers. Every ASAP7
 flip-flop of the scan family has only a QN output, so each register also
-brings an inverter. The top misses the sign-off size bar of 48,000 cells by
-2.6%, and this is listed as open.
+brings an inverter. The sign-off size check counts 46,466 cells at the top
+without buffers and ties, 3.2% under its bar of 48,000.
 
 Flip-flops the plan names in a slice:
 
@@ -748,8 +748,8 @@ Flip-flops the plan names at the top:
      - 780
    * - bitmap bits (2 x 8 x 256) and counts
      - 4,280
-   * - tile registers (8 x 90) and line slots (8 x 512)
-     - 4,800
+   * - tile registers (8 x 40) and line slots (8 x 512)
+     - 4,420
    * - tracking table (32 x 26)
      - 830
    * - AW, W and B registers
@@ -757,7 +757,7 @@ Flip-flops the plan names at the top:
    * - registers, status pipeline, power control
      - 250
    * - total in ``clk``
-     - about 16,500
+     - about 16,100
    * - register-port interface in ``reg_clk``
      - about 90
 

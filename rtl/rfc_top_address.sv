@@ -14,8 +14,6 @@ module rfc_top_address (
   input  logic [63:0]      start_width,
 
   // FRAMES
-  input  logic [3:0][39:6] active_base,
-  input  logic [3:0][39:3] active_header,
   input  logic [3:0][8:0]  active_cols,
 
   // TRACKING ENTRY
@@ -27,36 +25,35 @@ module rfc_top_address (
   output logic [7:0]       track_x,
   output logic [7:0]       track_y,
 
-  // ADDRESSES
-  output logic             finishing,        // one cycle before the addresses
+  // TILE
+  output logic             finishing,        // one cycle before the tile index
   output logic [2:0]       finishing_slice,
   output logic [4:0]       done_entry,
-  output logic [39:3]      done_header,
-  output logic [39:6]      done_line_base,
+  output logic [1:0]       done_set,
+  output logic [15:0]      done_tile,
   output logic [2:0]       done_lines
 );
 
   // STAGE VALIDS
-  logic [5:1] valid;
+  logic [3:1] valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 5'd0;
+      valid <= 3'd0;
     end else begin
-      valid <= {valid[4:1], start};
+      valid <= {valid[2:1], start};
     end
   end
 
-  assign finishing = valid[5];
+  assign finishing = valid[3];
+  assign finishing_slice = slice3;
 
   // STAGE 1: CODE SUM AND COLUMNS
-  // The active set of a tile stays in place until the tile is released, because the frame
-  // two back must be complete before a set is loaded again. Later stages read it directly.
   logic [7:0]  code_sum;
   logic [1:0]  set1;
   logic [2:0]  slice1;
   logic [4:0]  entry1;
-  logic [7:0]  x1;
+  logic [4:0]  col1;
   logic [7:0]  y1;
   logic [8:0]  cols1;
   logic [7:0]  sum1;
@@ -72,7 +69,7 @@ module rfc_top_address (
     set1 <= {start_ctx, start_parity};
     slice1 <= start_slice;
     entry1 <= start_entry;
-    x1 <= {start_col, start_slice};
+    col1 <= start_col;
     y1 <= start_y;
     cols1 <= active_cols[{start_ctx, start_parity}];
     sum1 <= code_sum;
@@ -84,7 +81,7 @@ module rfc_top_address (
   logic [1:0]  set2;
   logic [2:0]  slice2;
   logic [4:0]  entry2;
-  logic [7:0]  x2;
+  logic [4:0]  col2;
   logic [12:0] product_low;
   logic [11:0] product_high;
   logic [2:0]  lines2;
@@ -93,7 +90,7 @@ module rfc_top_address (
     set2 <= set1;
     slice2 <= slice1;
     entry2 <= entry1;
-    x2 <= x1;
+    col2 <= col1;
     product_low <= cols1 * y1[3:0];
     product_high <= cols1 * y1[7:4];
     if (sum1 <= 8'd23) begin
@@ -115,13 +112,13 @@ module rfc_top_address (
   assign track_writes = lines2 + 3'd1;
   assign track_ctx = set2[1];
   assign track_parity = set2[0];
-  assign track_x = x2;
+  assign track_x = {col2, slice2};
 
   // STAGE 3: ROW START
   logic [1:0]  set3;
   logic [2:0]  slice3;
   logic [4:0]  entry3;
-  logic [7:0]  x3;
+  logic [4:0]  col3;
   logic [15:0] row_start;
   logic [2:0]  lines3;
 
@@ -129,51 +126,17 @@ module rfc_top_address (
     set3 <= set2;
     slice3 <= slice2;
     entry3 <= entry2;
-    x3 <= x2;
+    col3 <= col2;
     row_start <= 16'(product_low) + {product_high, 4'd0};
     lines3 <= lines2;
   end
 
   // STAGE 4: TILE INDEX
-  logic [1:0]  set4;
-  logic [39:3] header_base4;
-  logic [2:0]  slice4;
-  logic [4:0]  entry4;
-  logic [15:0] tile_index;
-  logic [2:0]  lines4;
-
   always_ff @(posedge clk) begin
-    set4 <= set3;
-    header_base4 <= active_header[set3];
-    slice4 <= slice3;
-    entry4 <= entry3;
-    tile_index <= row_start + 16'(x3);
-    lines4 <= lines3;
-  end
-
-  // STAGE 5: HEADER ADDRESS AND LINE OFFSET
-  // A tile takes five 64-byte lines, so its line offset is the tile index times five.
-  logic [39:6] base5;
-  logic [4:0]  entry5;
-  logic [18:0] line_offset;
-  logic [39:3] header5;
-  logic [2:0]  lines5;
-
-  always_ff @(posedge clk) begin
-    base5 <= active_base[set4];
-    finishing_slice <= slice4;
-    entry5 <= entry4;
-    line_offset <= {1'b0, tile_index, 2'd0} + 19'(tile_index);
-    header5 <= header_base4 + 37'(tile_index);
-    lines5 <= lines4;
-  end
-
-  // STAGE 6: LINE BASE
-  always_ff @(posedge clk) begin
-    done_entry <= entry5;
-    done_header <= header5;
-    done_line_base <= base5 + 34'(line_offset);
-    done_lines <= lines5;
+    done_set <= set3;
+    done_entry <= entry3;
+    done_tile <= row_start + 16'({col3, slice3});
+    done_lines <= lines3;
   end
 
 endmodule

@@ -50,12 +50,10 @@ module rfc_top_bitmap (
 
   // FRAME SIZE PRODUCT
   // The tile count is formed by shift and add, one row bit an edge, from the most
-  // significant down. The new active set is in place one edge after the frame start, and the
-  // product is ready ten edges after it. The first release of a frame comes much later, so
-  // the wait only guards the completion compare.
-  logic [8:0] product_cols;
-  logic [8:0] product_rows;
-
+  // significant down, with the wait counter picking the row bit. The new active set is in
+  // place one edge after the frame start and stays until the next start of this context,
+  // which restarts the product. It is ready ten edges after the start. The first release
+  // of a frame comes much later, so the wait only guards the completion compare.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       total_wait <= 4'd10;
@@ -66,12 +64,9 @@ module rfc_top_bitmap (
 
   always_ff @(posedge clk) begin
     if (total_wait == 4'd10) begin
-      product_cols <= cols;
-      product_rows <= rows;
       total <= 17'd0;
     end else if (total_wait != 4'd0) begin
-      product_rows <= {product_rows[7:0], 1'b0};
-      total <= {total[15:0], 1'b0} + (product_rows[8] ? 17'(product_cols) : 17'd0);
+      total <= {total[15:0], 1'b0} + (rows[total_wait - 4'd1] ? 17'(cols) : 17'd0);
     end
   end
 

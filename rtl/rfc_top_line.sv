@@ -25,9 +25,9 @@ module rfc_top_line (
   // TILE START
   output logic         busy,
   input  logic         reserve,
-  input  logic         take,              // with the addresses of the tile
-  input  logic [39:3]  load_header,
-  input  logic [39:6]  load_line_base,
+  input  logic         take,              // with the tile index
+  input  logic [1:0]   load_set,
+  input  logic [15:0]  load_tile,
   input  logic [4:0]   load_entry,
   input  logic [2:0]   load_lines,
 
@@ -48,10 +48,11 @@ module rfc_top_line (
   input  logic         w_take_line,
 
   // WRITE CONTENTS
-  output logic [39:3]  header_addr,
+  output logic [1:0]   tile_set,          // {ctx, parity}
+  output logic [15:0]  tile_index,
+  output logic [2:0]   line_number,
   output logic [63:0]  header_data,
   output logic [4:0]   entry,
-  output logic [39:6]  line_addr,
   output logic [511:0] line_data
 );
 
@@ -153,7 +154,6 @@ module rfc_top_line (
   logic       header_done;
   logic       line_done;
   logic       tile_done;
-  logic       line_step;
   logic [2:0] occupancy;
 
   // A write is done one edge after both of its channels took it, which keeps the AXI
@@ -167,7 +167,7 @@ module rfc_top_line (
   assign start_tile = take && !flush && !cut;
 
   assign header_request = header_pending && !header_granted && !flush;
-  assign line_request = slot_full && !slot_granted && !line_step && !flush;
+  assign line_request = slot_full && !slot_granted && !flush;
 
   // DESCRIPTOR HOLD
   // One descriptor is asked for at a time, and only while none is held. The transit register
@@ -266,43 +266,21 @@ module rfc_top_line (
   );
 
   always_ff @(posedge tile_clk) begin
-    header_addr <= load_header;
+    tile_set <= load_set;
+    tile_index <= load_tile;
     entry <= load_entry;
   end
 
-  // LINE ADDRESS
-  // The address steps to the next line after the line in the buffer has left, the low
-  // half on the first edge and the carry into the high half on the second. The next line
-  // requests only after the first edge and leaves the queue one edge after its grant at the
-  // earliest, so the step is never late, and the AXI readies stay off the adder.
-  logic        line_carry;
-  logic [22:6] line_low;
-  logic [39:23] line_high;
-
+  // LINE NUMBER
+  // The merge forms the line address from the tile index and this number. It steps on the
+  // edge at which the line leaves the slot, before the next line can fill it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_step <= 1'b0;
-      line_carry <= 1'b0;
-    end else begin
-      line_step <= line_done;
-      line_carry <= line_step && (&line_low);
+    if (!rst_n || start_tile) begin
+      line_number <= 3'd0;
+    end else if (line_done) begin
+      line_number <= line_number + 3'd1;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (start_tile) begin
-      line_low <= load_line_base[22:6];
-    end else if (line_step) begin
-      line_low <= line_low + 17'd1;
-    end
-    if (start_tile) begin
-      line_high <= load_line_base[39:23];
-    end else if (line_carry) begin
-      line_high <= line_high + 17'd1;
-    end
-  end
-
-  assign line_addr = {line_high, line_low};
 
   // WORD PERMIT
   // The line slot holds four words. A permit is given while a place in the slot and a word

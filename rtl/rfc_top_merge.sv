@@ -91,10 +91,11 @@ module rfc_top_merge (
   logic [7:0]          aw_take_line;
   logic [7:0]          w_take_header;
   logic [7:0]          w_take_line;
-  logic [7:0][39:3]    header_addr;
+  logic [7:0][1:0]     tile_set;
+  logic [7:0][15:0]    tile_index;
+  logic [7:0][2:0]     line_number;
   logic [7:0][63:0]    header_data;
   logic [7:0][4:0]     entry;
-  logic [7:0][39:6]    line_addr;
   logic [7:0][511:0]   line_data;
 
   // DESCRIPTOR START
@@ -153,8 +154,8 @@ module rfc_top_merge (
   logic        finishing;
   logic [2:0]  finishing_slice;
   logic [4:0]  done_entry;
-  logic [39:3] done_header;
-  logic [39:6] done_line_base;
+  logic [1:0]  done_set;
+  logic [15:0] done_tile;
   logic [2:0]  done_lines;
 
   rfc_top_address u_address (
@@ -168,8 +169,6 @@ module rfc_top_merge (
     .start_y         (start_y),
     .start_col       (start_col),
     .start_width     (start_width),
-    .active_base     (active_base),
-    .active_header   (active_header),
     .active_cols     (active_cols),
     .track_load      (track_load),
     .track_index     (track_index),
@@ -181,8 +180,8 @@ module rfc_top_merge (
     .finishing       (finishing),
     .finishing_slice (finishing_slice),
     .done_entry      (done_entry),
-    .done_header     (done_header),
-    .done_line_base  (done_line_base),
+    .done_set        (done_set),
+    .done_tile       (done_tile),
     .done_lines      (done_lines)
   );
 
@@ -222,8 +221,8 @@ module rfc_top_merge (
       .busy           (busy[k]),
       .reserve        (start_select[k]),
       .take           (take[k]),
-      .load_header    (done_header),
-      .load_line_base (done_line_base),
+      .load_set       (done_set),
+      .load_tile      (done_tile),
       .load_entry     (done_entry),
       .load_lines     (done_lines),
       .pk_valid       (pk_valid[k]),
@@ -238,10 +237,11 @@ module rfc_top_merge (
       .aw_take_line   (aw_take_line[k]),
       .w_take_header  (w_take_header[k]),
       .w_take_line    (w_take_line[k]),
-      .header_addr    (header_addr[k]),
+      .tile_set       (tile_set[k]),
+      .tile_index     (tile_index[k]),
+      .line_number    (line_number[k]),
       .header_data    (header_data[k]),
       .entry          (entry[k]),
-      .line_addr      (line_addr[k]),
       .line_data      (line_data[k])
     );
   end
@@ -281,32 +281,81 @@ module rfc_top_merge (
   end
 
   // WRITE ADDRESS CHANNEL
-  logic       aw_empty;
-  logic       aw_load;
-  logic       aw_take;
-  logic [7:0] aw_select;
-  logic       aw_header;
+  // The addresses are formed here from the tile index of the selected slice, so the slices
+  // share one set of adders. The active set of a tile stays in place until the tile is
+  // released, because the frame two back must be complete before a set is loaded again.
+  logic        aw_empty;
+  logic        aw_load;
+  logic        aw_take;
+  logic [7:0]  aw_select;
+  logic        aw_header;
+  logic [1:0]  aw_set;
+  logic [15:0] aw_tile;
+  logic [2:0]  aw_line;
+  logic [18:0] aw_line_offset;
+  logic [39:3] aw_header_addr;
+  logic [39:6] aw_line_addr;
   logic [39:3] aw_addr_next;
-  logic [4:0] aw_id_next;
+  logic [4:0]  aw_id_next;
 
   assign aw_empty = aw_pointer == write_pointer;
-  assign aw_select = queue_slice[aw_pointer[1:0]];
-  assign aw_header = queue_header[aw_pointer[1:0]];
   assign aw_load = axi_awready || !axi_awvalid;
   assign aw_take = aw_load && !aw_empty;
   assign aw_take_header = (aw_take && aw_header) ? aw_select : 8'd0;
   assign aw_take_line = (aw_take && !aw_header) ? aw_select : 8'd0;
 
   always_comb begin
-    aw_addr_next = '0;
+    aw_set = 2'd0;
+    aw_tile = 16'd0;
+    aw_line = 3'd0;
     aw_id_next = 5'd0;
     for (int k = 0; k < 8; k++) begin
       if (aw_select[k]) begin
-        aw_addr_next = aw_addr_next | (aw_header ? header_addr[k] : {line_addr[k], 3'd0});
+        aw_set = aw_set | tile_set[k];
+        aw_tile = aw_tile | tile_index[k];
+        aw_line = aw_line | line_number[k];
         aw_id_next = aw_id_next | entry[k];
       end
     end
   end
+
+  // The head entry of the address channel is held in its own register, as for the data
+  // channel below, so the adders start from a flop.
+  logic [7:0] aw_stay_select;
+  logic       aw_stay_header;
+  logic [7:0] aw_next_select;
+  logic       aw_next_header;
+  logic [2:0] aw_pointer_step;
+
+  assign aw_pointer_step = aw_pointer + 3'd1;
+
+  always_comb begin
+    if (grant != 8'd0 && write_pointer == aw_pointer) begin
+      aw_stay_select = grant;
+      aw_stay_header = (grant & header_request) != 8'd0;
+    end else begin
+      aw_stay_select = queue_slice[aw_pointer[1:0]];
+      aw_stay_header = queue_header[aw_pointer[1:0]];
+    end
+    if (grant != 8'd0 && write_pointer == aw_pointer_step) begin
+      aw_next_select = grant;
+      aw_next_header = (grant & header_request) != 8'd0;
+    end else begin
+      aw_next_select = queue_slice[aw_pointer_step[1:0]];
+      aw_next_header = queue_header[aw_pointer_step[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_select <= aw_take ? aw_next_select : aw_stay_select;
+    aw_header <= aw_take ? aw_next_header : aw_stay_header;
+  end
+
+  // A tile takes five 64-byte lines, so its first line is the tile index times five.
+  assign aw_line_offset = {1'b0, aw_tile, 2'd0} + 19'(aw_tile) + 19'(aw_line);
+  assign aw_header_addr = active_header[aw_set] + 37'(aw_tile);
+  assign aw_line_addr = active_base[aw_set] + 34'(aw_line_offset);
+  assign aw_addr_next = aw_header ? aw_header_addr : {aw_line_addr, 3'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -356,6 +405,8 @@ module rfc_top_merge (
   logic         w_header;
   logic [511:0] line_word;
   logic [63:0]  header_word;
+  logic [1:0]   w_set;
+  logic [2:0]   w_tile;
   logic [2:0]   header_lane;
   logic [511:0] w_data_next;
   logic [63:0]  w_strobe_next;
@@ -370,14 +421,17 @@ module rfc_top_merge (
   always_comb begin
     line_word = '0;
     header_word = '0;
-    header_lane = 3'd0;
+    w_set = 2'd0;
+    w_tile = 3'd0;
     for (int k = 0; k < 8; k++) begin
       if (w_select[k]) begin
         line_word = line_word | line_data[k];
         header_word = header_word | header_data[k];
-        header_lane = header_lane | header_addr[k][5:3];
+        w_set = w_set | tile_set[k];
+        w_tile = w_tile | tile_index[k][2:0];
       end
     end
+    header_lane = active_header[w_set][5:3] + w_tile;
     for (int j = 0; j < 8; j++) begin
       if (!w_header) begin
         w_data_next[64*j +: 64] = line_word[64*j +: 64];

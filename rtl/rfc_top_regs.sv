@@ -135,19 +135,19 @@ module rfc_top_regs (
 
   // SHARE AND ATTRIBUTES
   logic [4:0]  share;
-  logic [11:0] attributes;
+  logic [10:0] attributes;             // {awqos, awprot, awcache}
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       share <= 5'd10;
-      attributes <= 12'h003;
+      attributes <= 11'h003;
       share0 <= 5'd10;
     end else begin
       if (write && access_addr == SHARE) begin
         share <= access_wdata[4:0];
       end
       if (write && access_addr == AXI_ATTR) begin
-        attributes <= {access_wdata[11:8], 1'b0, access_wdata[6:0]};
+        attributes <= {access_wdata[11:8], access_wdata[6:0]};
       end
       share0 <= (share > 5'd20) ? 5'd20 : share;
     end
@@ -155,7 +155,7 @@ module rfc_top_regs (
 
   assign awcache = attributes[3:0];
   assign awprot = attributes[6:4];
-  assign awqos = attributes[11:8];
+  assign awqos = attributes[10:7];
 
   // ARM
   // A software set on the edge of a frame start wins over the clear.
@@ -219,7 +219,7 @@ module rfc_top_regs (
 
   // AXI ERROR COUNT AND TILE
   logic [31:0] axi_err_count;
-  logic [31:0] axi_err_tile;
+  logic [21:0] axi_err_tile;         // {valid, ctx, frame, y, x}
   logic [3:0]  newest;
   logic [3:0]  error_frame;
 
@@ -230,11 +230,11 @@ module rfc_top_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_err_count <= 32'd0;
-      axi_err_tile <= 32'd0;
+      axi_err_tile <= 22'd0;
     end else begin
       axi_err_count <= count_up(axi_err_count, axi_err_clear, 4'(axi_error));
       if (axi_error) begin
-        axi_err_tile <= {1'b1, 10'd0, axi_error_ctx, error_frame, axi_error_y, axi_error_x};
+        axi_err_tile <= {1'b1, axi_error_ctx, error_frame, axi_error_y, axi_error_x};
       end
     end
   end
@@ -264,10 +264,10 @@ module rfc_top_regs (
         STATUS:        read_data = {13'd0, frame_number[1], frame_number[0], frame_wait, slices_on, idle};
         SHARE:         read_data = {27'd0, share};
         ARM:           read_data = {28'd0, armed};
-        AXI_ATTR:      read_data = {20'd0, attributes};
+        AXI_ATTR:      read_data = {20'd0, attributes[10:7], 1'b0, attributes[6:0]};
         ERR_COUNT:     read_data = err_count;
         AXI_ERR_COUNT: read_data = axi_err_count;
-        AXI_ERR_TILE:  read_data = axi_err_tile;
+        AXI_ERR_TILE:  read_data = {axi_err_tile[21], 10'd0, axi_err_tile[20:0]};
         default:       read_data = 32'd0;
       endcase
     end
