@@ -670,7 +670,7 @@ Cell counts at synthesis
 
 The counts below are synthesis's own, at the SS corner with the three Vt
 flavours and every register kept (run r01 for the first count, commit
-3f63775 for these). The slice is synthesized twice to choose ``LANES``.
+9c1552a for these). The slice is synthesized twice to choose ``LANES``.
 
 .. list-table::
    :header-rows: 1
@@ -829,8 +829,8 @@ are stitched in layout, by location, after a first global placement.
    * - top
      - 7 in ``clk``
      - ``scan_in[54:48]``, ``scan_out[54:48]``
-     - 17,300
-     - 2,471 to 2,472
+     - 16,600
+     - 2,373 to 2,374
    * - top
      - 1 in ``reg_clk``
      - ``scan_in[55]``, ``scan_out[55]``
@@ -840,7 +840,7 @@ are stitched in layout, by location, after a first global placement.
 Slice k's chain i is on top pins ``scan_in[6k+i]`` and ``scan_out[6k+i]``,
 and its scan outputs pass the clamps, which ``test_mode`` opens. The chains of
 one clock in one level are balanced to within one flip-flop. The counts are
-those of the placed layouts (runs r02 and r04), after the landing and transit
+those of the placed layouts (runs r02 and r06), after the landing and transit
 stages were added at the top, and the floorplan check holds the slice's chains
 to at most 1,400 flip-flops and the top's to at most 2,600. The longest chain
 shifts in about 25 us at 100 MHz, which a chain count above the 56 scan pins

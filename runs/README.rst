@@ -48,6 +48,14 @@ the stage says otherwise.
      - not run
      - not run
      - 584.5 x 230.6 um
+   * - r06
+     - top synthesis and placement
+     - +50.8
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 584.5 x 230.6 um
    * - r05
      - function checks, both levels
      - n/a
