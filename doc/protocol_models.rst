@@ -264,10 +264,45 @@ M7   Context 0 sends tile (0,0) of frame 0, then a block of      Frame 1 starts.
 ===  ==========================================================  ==============================================================
 
 
+Each case is a step of one testbench run (``make sim`` and ``make
+bench-verilator``), which prints ``model case Mn passed`` when the step ends
+without a bench error. The runs number frames on from their earlier steps, so
+a case's frames are shifted against the table above.
+
+===  ==========  ==============================================================
+Id   Run         Frames in the run
+===  ==========  ==============================================================
+M1   axi         context 0 frame 3, 2 x 1 flat tiles, queries at 70 edges
+M2   frames      context 0 frames 6 to 8
+M3   frames      context 0 frames 9 and 10
+M4   orders      context 0 frame 2, 2 x 1 tiles
+M5   shares      context 0 frame 1 (24 x 1), context 1 frame 2 (2 x 1)
+M6   shares      context 0 frames 2 to 6, context 1 frame 3
+M7   resets      context 0 frames 1 to 3, context 1 frame 1
+===  ==========  ==============================================================
+
+The runs differ from the table in these points:
+
+- In M4 and M5 the measured tile is not the first of its frame. The purge at a
+  frame start takes one router cycle, so a first tile is taken in 17 cycles
+  instead of 16. Each run therefore sends another tile of the frame first and
+  then requires the 16 blocks in 16 consecutive cycles.
+- M6 runs both orders. In the legal order ERR_COUNT reads 0 after frame 3 and
+  1 after frame 4 starts. In the order beyond the limit, port 0 must hold
+  valid with ready low and take no block for 400 cycles, while port 1 takes
+  at least 396 blocks in the same 400 cycles.
+- M7 makes the same two port checks and reads STATUS [9] high with frame
+  number 2 for context 0.
+- M6 and M7 end with ``rst_n``, power-up and one frame on each port, which must
+  be written and released in full.
+
 What was run
 ------------
 
 ``make model`` and ``make model-faults`` were run as described above. The
 models were not run at larger sizes, and no check of the answer's timing rule,
 of the second context in the release protocol or of more than one slice was
-made with them. The directed tests are not yet in the testbench.
+made with them. The directed tests pass in all ten runs in the simulator and
+in Verilator with seed 1, and no other seed was run. Each of M1, M2, M3 and
+M7 was seen to fail once against a testbench altered to expect a wrong
+outcome.

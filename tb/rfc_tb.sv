@@ -188,6 +188,7 @@ module rfc_tb;
     longint arm_request_cycle = -1;
     longint arm_ack_cycle = -1;
     longint first_accept_cycle = -1;
+    longint first_write_cycle = -1;
   endclass
 
   class tile_record;
@@ -203,6 +204,7 @@ module rfc_tb;
     int awid = -1;
     int lines_seen;
     bit released;
+    longint release_edge = -1;
     bit optional;
   endclass
 
@@ -254,12 +256,21 @@ module rfc_tb;
 
   typedef struct {
     int mode;
+    longint at;
     int ctx;
     int frame;
     int tile_x;
     int tile_y;
     int expected;
   } query_slot_t;
+
+  typedef struct {
+    int ctx;
+    int frame;
+    int tile_x;
+    int tile_y;
+    bit released;
+  } answer_t;
 
   localparam int SLOT_NONE = 0;
   localparam int SLOT_ANSWER = 1;
@@ -284,6 +295,8 @@ module rfc_tb;
   release_t releases [$];
   planned_query_t planned_queries [$];
   query_slot_t query_slots [8];
+  answer_t answer_log [longint];
+  bit logging_answers;
   int id_owner [64];
   int newest_serial [2];
   int stale_slots [2][2];
@@ -304,6 +317,7 @@ module rfc_tb;
   int response_latency_min;
   int response_latency_max;
   int response_error_percent;
+  int line_response_latency;
   int aw_ready_percent;
   int w_ready_percent;
   int query_percent;
@@ -539,11 +553,15 @@ module rfc_tb;
     end
     tile.writes_seen++;
     writes_done++;
+    if (frames[frame_key(tile.ctx, tile.serial)].first_write_cycle < 0)
+      frames[frame_key(tile.ctx, tile.serial)].first_write_cycle = cycle;
     resolve_start_by_write(tile.ctx, tile.serial);
     response.id = address.id;
     response.key = write.key;
     response.due = cycle + response_latency_min +
                    monitor_below(response_latency_max - response_latency_min + 1);
+    if (line_response_latency > 0 && !write.header)
+      response.due = cycle + line_response_latency;
     response.resp = RESP_OKAY;
     if (response_error_percent > 0 && monitor_below(100) < response_error_percent)
       response.resp = monitor_below(2) ? RESP_SLVERR : RESP_DECERR;
@@ -605,6 +623,7 @@ module rfc_tb;
     end
     if (tile.responses_seen == tile.writes_total) begin
       tile.released = 1;
+      tile.release_edge = cycle;
       id_owner[tile.awid] = -1;
       release_event.key = response_current.key;
       release_event.due = cycle + RELEASE_DELAY;
@@ -694,6 +713,8 @@ module rfc_tb;
             fail("status answer without a query three cycles before");
         SLOT_ANSWER: begin
           queries_checked++;
+          if (st_rsp_valid === 1'b1 && logging_answers)
+            answer_log[slot.at] = '{slot.ctx, slot.frame, slot.tile_x, slot.tile_y, st_rsp_released};
           if (st_rsp_valid !== 1'b1)
             fail($sformatf("no status answer for ctx %0d frame %0d tile %0d,%0d", slot.ctx, slot.frame,
                            slot.tile_x, slot.tile_y));
@@ -711,6 +732,7 @@ module rfc_tb;
 
     slot.mode = SLOT_NONE;
     if (st_req_valid) begin
+      slot.at = cycle;
       slot.ctx = st_req_ctx;
       slot.frame = st_req_frame;
       slot.tile_x = st_req_tile_x;
@@ -1361,6 +1383,113 @@ module rfc_tb;
     wait_cycles(4);
   endtask
 
+  // MODEL CASES
+  int case_errors;
+
+  function automatic void case_begin(string id, string title);
+    case_errors = errors;
+    phase($sformatf("model case %s, %s", id, title));
+  endfunction
+
+  function automatic void case_end(string id);
+    if (errors == case_errors)
+      $display("model case %s passed", id);
+    else
+      $display("model case %s failed with %0d errors", id, errors - case_errors);
+  endfunction
+
+  task automatic query_tile(input int ctx, input int frame_number, input int tile_x, input int tile_y,
+                            output bit released);
+    planned_query_t query;
+    logging_answers = 1;
+    @(negedge clk);
+    query.at = cycle + 2;
+    query.ctx = ctx;
+    query.frame = frame_number % 16;
+    query.tile_x = tile_x;
+    query.tile_y = tile_y;
+    insert_planned(query);
+    wait_cycles(STATUS_LATENCY + 4);
+    released = 0;
+    if (!answer_log.exists(query.at) || answer_log[query.at].tile_x != tile_x || answer_log[query.at].tile_y != tile_y)
+      fail($sformatf("no answer to the query of tile %0d,%0d at edge %0d", tile_x, tile_y, query.at));
+    else
+      released = answer_log[query.at].released;
+  endtask
+
+  task automatic expect_answer(input int ctx, input int frame_number, input int tile_x, input int tile_y,
+                               input bit expected, input string when);
+    bit released;
+    query_tile(ctx, frame_number, tile_x, tile_y, released);
+    if (released !== expected)
+      fail($sformatf("tile %0d,%0d of frame %0d answered %0d %s, expected %0d", tile_x, tile_y, frame_number,
+                     released, when, expected));
+  endtask
+
+  task automatic wait_released(input int key, input int limit);
+    int waited;
+    waited = 0;
+    while (!(tiles.exists(key) && tiles[key].released) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("tile %h not released within %0d cycles", key, limit));
+    wait_cycles(RELEASE_DELAY + 2);
+  endtask
+
+  task automatic read_status(output logic [31:0] data);
+    reg_read(REG_STATUS, data);
+  endtask
+
+  task automatic wait_arm_clear(input int ctx, input int parity);
+    logic [31:0] data;
+    data = '1;
+    for (int attempt = 0; attempt < 40 && data[2 * ctx + parity]; attempt++)
+      reg_read(REG_ARM, data);
+    if (data[2 * ctx + parity])
+      fail($sformatf("ARM bit %0d never cleared", 2 * ctx + parity));
+  endtask
+
+  task automatic check_rate(input int port, input int window);
+    longint count_at_start;
+    count_at_start = accepted_blocks[port];
+    wait_cycles(window);
+    $display("port %0d took %0d blocks in %0d cycles", port, accepted_blocks[port] - count_at_start, window);
+    if (accepted_blocks[port] - count_at_start < window - 4)
+      fail($sformatf("port %0d slowed to %0d blocks in %0d cycles", port, accepted_blocks[port] - count_at_start, window));
+  endtask
+
+  // The port must hold valid with ready low and take nothing during the whole window.
+  task automatic check_stalled(input int port, input int window);
+    longint count_at_start;
+    int ready_cycles;
+    count_at_start = accepted_blocks[port];
+    ready_cycles = 0;
+    repeat (window) begin
+      @(negedge clk);
+      if (port_ready[port] !== 1'b0)
+        ready_cycles++;
+    end
+    if (accepted_blocks[port] != count_at_start || ready_cycles > 0 || presented[port].ctx < 0)
+      fail($sformatf("port %0d took %0d blocks and was ready %0d cycles in a %0d-cycle stall", port,
+                     accepted_blocks[port] - count_at_start, ready_cycles, window));
+  endtask
+
+  // Core reset, power-up and one frame on each port.
+  task automatic restart_after_stall(input int cols, input int rows);
+    core_reset(CORE_RESET_MIN + 4);
+    wait_cycles(4);
+    program_frame(0, 0, cols, rows, KIND_MIXED);
+    program_frame(1, 0, cols, rows, KIND_MIXED);
+    power_up();
+    push_frame(0, 0, 0, ORDER_RASTER);
+    push_frame(1, 1, 0, ORDER_RASTER);
+    wait_idle(20000);
+    check_all_released();
+    check_counters();
+  endtask
+
   // RUN: WORKLOAD
   task automatic run_workload();
     real figure;
@@ -1423,7 +1552,33 @@ module rfc_tb;
     sweep_frame(1, 1);
     check_all_released();
     check_counters();
+    case_back_to_back();
+    check_all_released();
+    check_counters();
     check_status_register(1'b1);
+  endtask
+
+  // A second slot for the tile would show as a second header write or a dropped block. Tile 1,0 goes
+  // first so that the purge at the frame start does not split the tile's blocks.
+  task automatic case_back_to_back();
+    int first;
+    int key;
+    case_begin("M4", "blocks of one tile back to back");
+    program_frame(0, 2, 2, 1, KIND_MIXED);
+    push_tile(0, 0, 2, 1, 0);
+    wait_idle(2000);
+    first = accept_log.size();
+    push_tile(0, 0, 2, 0, 0);
+    wait_idle(2000);
+    key = tile_key(0, 2, 0, 0);
+    if (accept_log.size() - first != 16)
+      fail("M4: port 0 did not take the 16 blocks");
+    else if (accept_log[first + 15] - accept_log[first] != 15)
+      fail($sformatf("M4: port 0 took 16 blocks in %0d cycles", accept_log[first + 15] - accept_log[first] + 1));
+    if (!tiles[key].released || tiles[key].writes_seen != tiles[key].writes_total)
+      fail($sformatf("M4: tile written %0d times for %0d writes", tiles[key].writes_seen, tiles[key].writes_total));
+    reg_expect(REG_ERR_COUNT, 32'd0, '1);
+    case_end("M4");
   endtask
 
   // RUN: FRAMES
@@ -1500,7 +1655,96 @@ module rfc_tb;
     sweep_frame(1, 5);
     check_all_released();
     check_counters();
+    case_start_waits();
+    case_retiring_answer();
+    check_all_released();
+    check_counters();
     check_status_register(1'b1);
+  endtask
+
+  // Frames 6 to 8 of context 0, each 2 x 2 tiles. The responses of frame 6 are held back, and the
+  // parity 0 set is rewritten for frame 8 once frame 6 has started.
+  task automatic case_start_waits();
+    frame_record first;
+    frame_record last;
+    logic [31:0] data;
+    case_begin("M2", "frame start waits for the frame two back");
+    set_axi(20, 60, 0, 100, 100);
+    define_frame(0, 6, 2, 2, KIND_MIXED, first);
+    write_frame_set(0, 0, first.base, first.header_base, 2, 2);
+    frozen_serial[0] = 6;
+    arm_frame(first);
+    push_frame(0, 0, 6, ORDER_RASTER);
+
+    // New set for frame 8
+    while (first.first_accept_cycle < 0)
+      @(negedge clk);
+    wait_arm_clear(0, 0);
+    define_frame(0, 8, 2, 2, KIND_MIXED, last);
+    if (last.base[39:35] == first.base[39:35])
+      fail("bench: frames 6 and 8 share a base region");
+    write_frame_set(0, 0, last.base, last.header_base, 2, 2);
+    arm_frame(last);
+
+    // Frame 7, then frame 8
+    program_frame(0, 7, 2, 2, KIND_MIXED);
+    push_frame(0, 0, 7, ORDER_RASTER);
+    push_frame(0, 0, 8, ORDER_RASTER);
+    while (last.first_accept_cycle < 0)
+      @(negedge clk);
+    wait_cycles(200);
+    read_status(data);
+    if (!data[9] || data[14:11] != 4'd7)
+      fail($sformatf("M2: STATUS reads %h while frame 8 waits for frame 6", data));
+    if (last.first_write_cycle >= 0 || first.complete_cycle >= 0)
+      fail("M2: frame 8 written or frame 6 complete while its responses were held back");
+
+    // Release frame 6
+    frozen_serial[0] = -1;
+    wait_idle(10000);
+    $display("M2: frame 6 complete at edge %0d, first write of frame 8 at edge %0d", first.complete_cycle,
+             last.first_write_cycle);
+    if (last.first_write_cycle <= first.complete_cycle)
+      fail("M2: frame 8 written before frame 6 completed");
+    reg_expect(REG_ERR_COUNT, 32'd0, '1);
+    case_end("M2");
+  endtask
+
+  // Tile 0,0 of frame 9 is released with row 0 in the window, and the rest of frame 9 is held back
+  // while frame 10 starts.
+  task automatic case_retiring_answer();
+    logic [31:0] data;
+    int waited;
+    case_begin("M3", "answer of a retiring frame");
+    program_frame(0, 9, 2, 2, KIND_MIXED);
+    push_tile(0, 0, 9, 0, 0);
+    wait_released(tile_key(0, 9, 0, 0), 2000);
+    frozen_serial[0] = 9;
+    push_tile(0, 0, 9, 1, 0);
+    push_tile(0, 0, 9, 0, 1);
+    push_tile(0, 0, 9, 1, 1);
+    while (port_queue[0].size() > 0 || presented[0].ctx >= 0 || expected_writes.size() > 0)
+      @(negedge clk);
+    expect_answer(0, 9, 0, 0, 1'b1, "before frame 10");
+
+    // Frame 10 starts
+    program_frame(0, 10, 2, 2, KIND_MIXED);
+    push_frame(0, 0, 10, ORDER_RASTER);
+    data = 0;
+    for (waited = 0; waited < 20 && data[14:11] != 4'd10; waited++)
+      read_status(data);
+    if (data[14:11] != 4'd10)
+      fail($sformatf("M3: frame 10 did not start, STATUS %h", data));
+    expect_answer(0, 9, 0, 0, 1'b0, "with frame 9 retiring");
+
+    // Frame 9 completes
+    frozen_serial[0] = -1;
+    while (frames[frame_key(0, 9)].complete_cycle < 0)
+      @(negedge clk);
+    wait_cycles(RELEASE_DELAY);
+    expect_answer(0, 9, 0, 0, 1'b1, "once frame 9 is complete");
+    wait_idle(10000);
+    case_end("M3");
   endtask
 
   // RUN: SHARES
@@ -1586,6 +1830,104 @@ module rfc_tb;
     check_all_released();
     check_counters();
     check_status_register(1'b1);
+    case_port_passes();
+    case_stale_slot();
+  endtask
+
+  // Context 0 opens tiles 0 and 8 of slice 0 at share 2, and the first block of tile 16 waits.
+  // Tile 1,0 starts the frame of context 1, so the purge does not split the measured tile.
+  task automatic case_port_passes();
+    int first;
+    int key;
+    logic [31:0] data;
+    case_begin("M5", "a port at its share lets the other pass");
+    reg_write(REG_SHARE, 32'd2);
+    program_frame(0, 1, 24, 1, KIND_MIXED);
+    program_frame(1, 2, 2, 1, KIND_MIXED);
+    push_tile(1, 1, 2, 1, 0);
+    push_first_blocks(0, 0, 1, 3, 0);
+    wait_ports_empty_port(1);
+    wait_ports_empty_port(0);
+    wait_cycles(30);
+
+    // Whole tile of context 1 into slice 0
+    first = accept_log.size();
+    push_tile(1, 1, 2, 0, 0);
+    key = tile_key(1, 2, 0, 0);
+    wait_released(key, 2000);
+    if (accept_log.size() - first != 16)
+      fail("M5: port 1 did not take its tile");
+    else if (accept_log[first + 15] - accept_log[first] != 15)
+      fail($sformatf("M5: port 1 took 16 blocks in %0d cycles", accept_log[first + 15] - accept_log[first] + 1));
+    read_status(data);
+    if (data[0])
+      fail("M5: slice 0 idle while the block of tile 16 waits");
+
+    // One more slot lets context 0 finish
+    reg_write(REG_SHARE, 32'd3);
+    push_rest_blocks(0, 0, 1, 3, 0);
+    for (int x = 0; x < 24; x++)
+      if (x % 8 != 0)
+        push_tile(0, 0, 1, x, 0);
+    wait_idle(10000);
+    check_all_released();
+    reg_expect(REG_ERR_COUNT, 32'd0, '1);
+    case_end("M5");
+  endtask
+
+  // Frames of 9 x 1 tiles at share 2, so slice 0 holds tiles 0 and 8. A copy of a block of released
+  // tile 0 keeps a stale slot until the next frame of its parity purges it.
+  task automatic case_stale_slot();
+    case_begin("M6", "stale slot and the share");
+    reg_write(REG_SHARE, 32'd2);
+
+    // Tile 8 opened after tile 0 completes
+    program_frame(0, 2, 9, 1, KIND_MIXED);
+    push_tile(0, 0, 2, 0, 0);
+    wait_released(tile_key(0, 2, 0, 0), 2000);
+    push_copy(0, 0, 2, 0, 5, VARIANT_STALE);
+    for (int x = 1; x < 9; x++)
+      push_tile(0, 0, 2, x, 0);
+    wait_idle(10000);
+    program_frame(0, 3, 9, 1, KIND_MIXED);
+    push_frame(0, 0, 3, ORDER_RASTER);
+    wait_idle(10000);
+    reg_expect(REG_ERR_COUNT, 32'd0, '1);
+    program_frame(0, 4, 9, 1, KIND_MIXED);
+    push_frame(0, 0, 4, ORDER_RASTER);
+    wait_idle(10000);
+    if (expected_errors != 1)
+      fail($sformatf("bench: %0d errors expected after the purge", expected_errors));
+    reg_expect(REG_ERR_COUNT, 32'd1, '1);
+    check_all_released();
+
+    // Tiles 0 and 8 opened together stall port 0
+    program_frame(0, 5, 9, 1, KIND_MIXED);
+    push_tile(0, 0, 5, 0, 0);
+    wait_released(tile_key(0, 5, 0, 0), 2000);
+    push_copy(0, 0, 5, 0, 5, VARIANT_STALE);
+    for (int x = 1; x < 9; x++)
+      push_tile(0, 0, 5, x, 0);
+    wait_idle(10000);
+    program_frame(0, 6, 9, 1, KIND_MIXED);
+    program_frame(1, 3, 32, 1, KIND_MIXED);
+    push_first_blocks(0, 0, 6, 2, 0);
+    push_rest_blocks(0, 0, 6, 2, 0);
+    push_frame(1, 1, 3, ORDER_RASTER);
+    wait_cycles(60);
+    fork
+      check_stalled(0, 400);
+      check_rate(1, 400);
+    join
+    wait_ports_empty_port(1);
+    wait_cycles(200);
+    foreach (tiles[key])
+      if (tiles[key].ctx == 1 && !tiles[key].released)
+        fail($sformatf("M6: tile %0d,%0d of context 1 not released", tiles[key].tile_x, tiles[key].tile_y));
+
+    // Reset and traffic again
+    restart_after_stall(16, 2);
+    case_end("M6");
   endtask
 
   task automatic wait_ports_empty_port(input int port);
@@ -1809,9 +2151,58 @@ module rfc_tb;
     push_frame(0, 0, 2, ORDER_RASTER);
     push_frame(1, 1, 2, ORDER_RASTER);
     wait_idle(20000);
+    check_counters();
+    case_release_edge();
     check_all_released();
     check_counters();
     check_status_register(1'b1);
+  endtask
+
+  // A flat tile packs into one line. Its header is answered at once and its line 50 cycles later,
+  // and the tile is queried at every edge around the line's response.
+  task automatic case_release_edge();
+    int key;
+    longint first_query;
+    longint release_edge;
+    case_begin("M1", "release seen from edge Bq + 2");
+    set_axi(1, 1, 0, 100, 100);
+    line_response_latency = 50;
+    logging_answers = 1;
+    program_frame(0, 3, 2, 1, KIND_FLAT);
+    push_tile(0, 0, 3, 0, 0);
+    key = tile_key(0, 3, 0, 0);
+    while (!(tiles.exists(key) && tiles[key].complete && tiles[key].writes_seen == tiles[key].writes_total))
+      @(negedge clk);
+    if (tiles[key].writes_total != 2)
+      fail($sformatf("bench: flat tile has %0d writes", tiles[key].writes_total));
+    first_query = cycle + 2;
+    for (int offset = 0; offset < 70; offset++) begin
+      planned_query_t query;
+      query.at = first_query + offset;
+      query.ctx = 0;
+      query.frame = 3;
+      query.tile_x = 0;
+      query.tile_y = 0;
+      insert_planned(query);
+    end
+    wait_released(key, 200);
+    wait_cycles(80);
+    release_edge = tiles[key].release_edge;
+    $display("M1: line response at edge %0d, queries from edge %0d to %0d", release_edge, first_query,
+             first_query + 69);
+    if (release_edge - 1 < first_query || release_edge + 2 > first_query + 69)
+      fail("M1: queries do not cover edges Bq + 1 and Bq + 2");
+    for (longint at = first_query; at < first_query + 70; at++)
+      if (!answer_log.exists(at))
+        fail($sformatf("M1: no answer to the query at edge %0d", at));
+      else if (answer_log[at].released !== (at >= release_edge + 2))
+        fail($sformatf("M1: query at edge %0d answered %0d, line response at edge %0d", at,
+                       answer_log[at].released, release_edge));
+    line_response_latency = 0;
+    logging_answers = 0;
+    push_tile(0, 0, 3, 1, 0);
+    wait_idle(2000);
+    case_end("M1");
   endtask
 
   // RUN: RESETS
@@ -1974,6 +2365,42 @@ module rfc_tb;
     check_all_released();
     check_counters();
     check_status_register(1'b1);
+    case_interleaved_sender();
+  endtask
+
+  // Context 0 sends tile 0,0 of frame 1, one block of frame 2 and then tile 1,0 of frame 1, which
+  // the design can only take as frame 3. The bench books those blocks under frame 3.
+  task automatic case_interleaved_sender();
+    frame_record third;
+    logic [31:0] data;
+    case_begin("M7", "frames interleaved on one port");
+    program_frame(0, 1, 2, 1, KIND_MIXED);
+    program_frame(0, 2, 2, 1, KIND_MIXED);
+    push_tile(0, 0, 1, 0, 0);
+    port_queue[0].push_back(make_item(0, 2, 0, 0, 0));
+    define_frame(0, 3, 2, 1, KIND_MIXED, third);
+    for (int b = 0; b < tile_blocks; b++)
+      port_queue[0].push_back(make_item(0, 3, 1, 0, b));
+    wait_arm_clear(0, 1);
+    write_frame_set(0, 1, third.base, third.header_base, 2, 1);
+    arm_frame(third);
+
+    // Port 0 stalls, port 1 goes on
+    program_frame(1, 1, 32, 1, KIND_MIXED);
+    push_frame(1, 1, 1, ORDER_RASTER);
+    wait_cycles(60);
+    fork
+      check_stalled(0, 400);
+      check_rate(1, 400);
+    join
+    read_status(data);
+    if (!data[9] || data[14:11] != 4'd2)
+      fail($sformatf("M7: STATUS reads %h while the block of frame 3 waits", data));
+    wait_ports_empty_port(1);
+
+    // Reset and traffic again
+    restart_after_stall(8, 2);
+    case_end("M7");
   endtask
 
   // RUN: REGS
@@ -2171,6 +2598,8 @@ module rfc_tb;
     ack_last = 0;
     last_rdata = 0;
     target_queries = 0;
+    logging_answers = 0;
+    line_response_latency = 0;
     frozen_serial[0] = -1;
     frozen_serial[1] = -1;
     query_percent = 0;
