@@ -142,7 +142,7 @@ requirement was eased.
      - high
      - Open. The port stalls until ``rst_n``, and the case is listed as a
        known weakness in the interface.
-     - none
+     - frames (frame 11 with a missing block, then rst_n)
    * - R14
      - A filter-delayed order on a wide frame keeps more tiles open in one
        slice than the context's share, and the blocks that would complete
@@ -150,7 +150,8 @@ requirement was eased.
      - medium
      - Open. The interface states the limit (open tiles per slice per context
        at most the share) and lists the case as a known weakness.
-     - orders (within the share), shares
+     - orders (within the share), shares (filter-delayed order over a
+       share of 2, then rst_n)
    * - R15
      - The frame registers had no interlock with a frame's start or
        completion. Software rewriting them for the next frame sent tiles of

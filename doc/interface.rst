@@ -185,10 +185,11 @@ When a context has its share of slots in use and its next block needs a new
 slot, that port waits while the other port goes on. The slots of complete
 tiles are freed by the packer without further input, so a wait for them ends
 by itself. If instead the blocks that would complete an open tile are behind
-the waiting block, the port stalls until ``rst_n``. As an example, an order
-that keeps a whole tile row open needs about COLS / 8 slots a slice, so at
-the reset share of 10 it fits frames up to 80 tiles (1,280 samples) wide, and
-at a share of 20 up to 160 tiles.
+the waiting block, the port stalls until ``rst_n``. As an example, a
+filter-delayed order keeps a whole tile row open while the next superblock row
+opens its first tile in the same slice, so it needs COLS / 8 + 1 slots a slice
+(rounded up). At the reset share of 10 it fits frames up to 72 tiles (1,152
+samples) wide, and at a share of 20 up to 152 tiles.
 
 Status port
 ===========

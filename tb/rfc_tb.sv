@@ -1386,16 +1386,21 @@ module rfc_tb;
   // MODEL CASES
   int case_errors;
 
+  // Cases named R come from the design review, the others from the release model.
+  function automatic string case_kind(string id);
+    return (id.substr(0, 0) == "R") ? "review case" : "model case";
+  endfunction
+
   function automatic void case_begin(string id, string title);
     case_errors = errors;
-    phase($sformatf("model case %s, %s", id, title));
+    phase($sformatf("%s %s, %s", case_kind(id), id, title));
   endfunction
 
   function automatic void case_end(string id);
     if (errors == case_errors)
-      $display("model case %s passed", id);
+      $display("%s %s passed", case_kind(id), id);
     else
-      $display("model case %s failed with %0d errors", id, errors - case_errors);
+      $display("%s %s failed with %0d errors", case_kind(id), id, errors - case_errors);
   endfunction
 
   task automatic query_tile(input int ctx, input int frame_number, input int tile_x, input int tile_y,
@@ -1660,6 +1665,7 @@ module rfc_tb;
     check_all_released();
     check_counters();
     check_status_register(1'b1);
+    case_missing_block();
   endtask
 
   // Frames 6 to 8 of context 0, each 2 x 2 tiles. The responses of frame 6 are held back, and the
@@ -1747,6 +1753,53 @@ module rfc_tb;
     case_end("M3");
   endtask
 
+  // Frame 11 of context 0 lacks the last block of tile 1,0, frame 12 is whole, and the first block of
+  // frame 13 then waits for frame 11, which never completes.
+  task automatic case_missing_block();
+    logic [31:0] data;
+    case_begin("R13", "frame with a missing block");
+
+    // Frame 11 without one block
+    program_frame(0, 11, 4, 2, KIND_MIXED);
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < 4; x++)
+        for (int b = 0; b < tile_blocks; b++)
+          if (x != 1 || y != 0 || b != tile_blocks - 1)
+            port_queue[0].push_back(make_item(0, 11, x, y, b));
+    wait_idle(10000);
+    expect_answer(0, 11, 1, 0, 1'b0, "with frame 11 newest");
+
+    // Frame 12 whole
+    program_frame(0, 12, 4, 2, KIND_MIXED);
+    push_frame(0, 0, 12, ORDER_RASTER);
+    wait_idle(10000);
+    if (frames[frame_key(0, 12)].complete_cycle < 0)
+      fail("R13: frame 12 not complete");
+    sweep_frame(0, 12);
+    expect_answer(0, 11, 1, 0, 1'b0, "with frame 12 newest");
+
+    // Frame 13 waits, port 1 goes on
+    program_frame(0, 13, 4, 2, KIND_MIXED);
+    push_tile(0, 0, 13, 0, 0);
+    program_frame(1, 6, 32, 1, KIND_MIXED);
+    push_frame(1, 1, 6, ORDER_RASTER);
+    wait_cycles(60);
+    fork
+      check_stalled(0, 400);
+      check_rate(1, 400);
+    join
+    read_status(data);
+    if (!data[9] || data[14:11] != 4'd12)
+      fail($sformatf("R13: STATUS reads %h while the block of frame 13 waits", data));
+    expect_answer(0, 11, 1, 0, 1'b0, "while frame 13 waits");
+    wait_ports_empty_port(1);
+
+    // Reset and traffic again
+    restart_after_stall(8, 2);
+    check_status_register(1'b1);
+    case_end("R13");
+  endtask
+
   // RUN: SHARES
   function automatic void push_first_blocks(int port, int ctx, int serial, int count, int start_x);
     for (int t = 0; t < count; t++)
@@ -1832,6 +1885,7 @@ module rfc_tb;
     check_status_register(1'b1);
     case_port_passes();
     case_stale_slot();
+    case_filter_over_share();
   endtask
 
   // Context 0 opens tiles 0 and 8 of slice 0 at share 2, and the first block of tile 16 waits.
@@ -1928,6 +1982,47 @@ module rfc_tb;
     // Reset and traffic again
     restart_after_stall(16, 2);
     case_end("M6");
+  endtask
+
+  // Filter-delayed order at a share of 2 on a frame 24 tiles wide. The lower halves of tile row 7 wait
+  // behind superblock row 1, so slice 0 holds tiles 0,7 and 8,7 open when tile 16,0 needs a third slot.
+  // At the reset share the same stall needs a frame 88 tiles wide and five times the traffic.
+  task automatic case_filter_over_share();
+    logic [31:0] data;
+    longint accepted_before;
+    int waited;
+    case_begin("R14", "filter-delayed order over the share");
+    reg_write(REG_SHARE, 32'd2);
+    accepted_before = accepted_blocks[0];
+    program_frame(0, 1, 24, 9, KIND_MIXED);
+    push_frame(0, 0, 1, ORDER_FILTER);
+    waited = 0;
+    while (stall_run[0] < 200 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (stall_run[0] < 200)
+      fail("R14: port 0 never stalled");
+    $display("R14: port 0 stalled after %0d blocks of frame 1, %0d queued", accepted_blocks[0] - accepted_before,
+             port_queue[0].size());
+
+    // Port 0 stays stalled, port 1 goes on
+    program_frame(1, 1, 32, 1, KIND_MIXED);
+    push_frame(1, 1, 1, ORDER_RASTER);
+    wait_cycles(60);
+    fork
+      check_stalled(0, 400);
+      check_rate(1, 400);
+    join
+    read_status(data);
+    if (data[9])
+      fail($sformatf("R14: STATUS reads %h, a frame start wait", data));
+    wait_ports_empty_port(1);
+
+    // Reset and traffic again
+    restart_after_stall(16, 2);
+    check_status_register(1'b1);
+    case_end("R14");
   endtask
 
   task automatic wait_ports_empty_port(input int port);
