@@ -35,5 +35,19 @@ Both mutation bars were met, but mutants survived, seven at the slice level and 
     survivor 23 (all): rtl/rfc_top_router.sv:78: '!rst_n' stuck at 0 in '!rst_n || !slice_rst_n'
     survivor 109 (control): rtl/rfc_slice.sv:270: u_slice7.err stuck at 0
 
-Each survivor is answered by a stronger run, never by a change of the design. Coverage and gate-level runs
-were not run.
+Each survivor is answered by a stronger run, never by a change of the design. The shares run now fills a
+slice from both contexts with back-to-back allocations, and the duplicates run keeps every slot of every slice
+in use with mixed width codes and copies in slices 0 and 7. Nine of the thirteen survivors then fail a run,
+each checked by applying the mutation to a scratch copy of the RTL. Four change nothing that any legal input
+shows at the ports:
+
+* slice 96 (``chunk_last`` stuck at 1 in ``closes``): every group is a multiple of 5 bits, so at 16 lanes a
+  chunk can end on a line boundary only at the tile's end, where the term is 1 anyway;
+* slice 109 (bank 2 write enable stuck at 1): the extra write goes to the row being read, the read returns
+  the old word, and every row is rewritten before it is read again;
+* top 23 (``!rst_n`` dropped from the decode router's credit reload): the slice reset is held from the first
+  edge of a core reset, so the counters reload either way;
+* top 103 (``start_select[0]`` stuck at 1): the register it loads is read only in a cycle that carries the
+  right select.
+
+Coverage and gate-level runs were not run.
