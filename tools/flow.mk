@@ -101,7 +101,9 @@ comma := ,
 
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with everything it reads in in/.
-$(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/place.odb $(call content,$(SLICE_RTL)) $(call content,tools/eqcheck.job.in) $(call content,flow/lib/equivalence_netlist.tcl)
+EQUIVALENCE_PASSED := $(SLICE_DIR)/eqcheck/passed
+
+$(EQUIVALENCE_PASSED): $(SLICE_DIR)/place.odb $(call content,$(SLICE_RTL)) $(call content,tools/eqcheck.job.in) $(call content,flow/lib/equivalence_netlist.tcl)
 	rm -rf $(SLICE_DIR)/eqcheck
 	mkdir -p $(SLICE_DIR)/eqcheck/in
 	gatesyn ref --top rfc_slice --lib "$(call cell_libraries,SS) $(SRAM_LIB)" --remove-port scan_out \
