@@ -22,7 +22,7 @@ include tools/flow.mk
 -include models/model.mk
 
 # TARGETS
-.PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-flow ci-eqcheck \
+.PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-flow ci-equivalence \
   ci-early-slice ci-early-top check-clamps check-floorplan pictures clean
 
 all: top
@@ -42,7 +42,7 @@ counts: $(SLICE_DIR)/synth.v $(LANES8_DIR)/synth.v $(TOP_DIR)/synth.v
 
 # CONTINUOUS INTEGRATION
 # Each step runs even if an earlier one failed; scripts/run_ci.sh counts them.
-CI_STEPS := ci-function-slice ci-function-top ci-flow ci-eqcheck ci-early-slice ci-early-top
+CI_STEPS := ci-function-slice ci-function-top ci-flow ci-equivalence ci-early-slice ci-early-top
 CI_CHECKS := lock,design,bench,mutants
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
@@ -70,7 +70,7 @@ check-clamps: $(TOP_DIR)/place.def
 	DEF=$(TOP_DIR)/place.def SLICE_LEF=$(SLICE_DIR)/views/rfc_slice.lef FLOW_DIR=$(CURDIR)/flow \
 	  openroad -exit -no_splash scripts/check_clamps.tcl
 
-ci-eqcheck: $(SLICE_DIR)/eqcheck/passed
+ci-equivalence: $(EQUIVALENCE_PASSED)
 
 # CHECKS AND PICTURES
 BLOCK ?= rfc_slice
