@@ -138,27 +138,6 @@ module rfc_tb;
     return int'(sequence_random[62:32] % 31'(limit));
   endfunction
 
-  // CLOCKS
-
-  initial begin
-    clk = 1'b0;
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
-
-  // The register clock runs 4.0 ns plus a few picoseconds, so its phase against clk drifts through a
-  // whole clk period every hundred or so register cycles.
-  initial begin
-    reg_clk = 1'b0;
-    #(reg_phase_ns);
-    forever begin
-      #(reg_period_ns / 2.0);
-      reg_clk = ~reg_clk;
-    end
-  end
-
   // BENCH STATE
   localparam int VARIANT_CLEAN = 0;
   localparam int VARIANT_DROPPED = 1;
@@ -339,6 +318,7 @@ module rfc_tb;
   int core_up_edges;
   int reg_reset_edges;
   bit judging;
+  bit asserting;
   bit slices_off;
   bit clamps_set;
   longint slices_off_since;
@@ -923,6 +903,10 @@ module rfc_tb;
       if (core_reset_edges >= 3)
         judging = 1;
     end else begin
+      if (judging && !asserting) begin
+        asserting = 1;
+        $asserton;
+      end
       core_reset_edges = 0;
       core_up_edges++;
     end
@@ -2677,6 +2661,10 @@ module rfc_tb;
 
   // MAIN
   initial begin
+    // Assertions stay off until the first core reset is released. From a random start the slice
+    // reset reaches the slice flops through two registers of unknown value, so a check could
+    // fire on state that no reset has cleared yet.
+    $assertoff;
     errors = 0;
     cycle = 0;
     if (!$value$plusargs("test=%s", test_name))
@@ -2694,8 +2682,8 @@ module rfc_tb;
     tile_blocks = TILE_BLOCKS;
     model = new();
     clear_traffic_state();
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -2706,6 +2694,7 @@ module rfc_tb;
     reg_hold_request = 0;
     reg_timeout = 200;
     judging = 0;
+    asserting = 0;
     slices_off = 1;
     clamps_set = 1;
     slices_off_since = 0;
@@ -2750,6 +2739,33 @@ module rfc_tb;
     axi_bid = '0;
     axi_bresp = '0;
     set_axi(1, 1, 0, 100, 100);
+
+    // CLOCKS
+    // The clocks start here, after the plusargs are read, so that no edge falls at time zero. The
+    // register clock runs 4.0 ns plus a few picoseconds, so its phase against clk drifts through a
+    // whole clk period every hundred or so register cycles.
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(reg_phase_ns);
+        forever begin
+          #(reg_period_ns / 2.0);
+          reg_clk = ~reg_clk;
+        end
+      end
+    join_none
+
+    // POWER-ON RESET
+    // Both resets fall a quarter period after time zero, before the first clock edge. The falling
+    // edge clears the reset synchronisers whatever their start state, as the level does in silicon.
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     $display("test %s seed %0d clk %0.3f ns reg_clk %0.4f ns", test_name, seed, period_ns, reg_period_ns);
 
     case (test_name)
