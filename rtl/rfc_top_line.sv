@@ -30,6 +30,7 @@ module rfc_top_line (
   input  logic [15:0]  load_tile,
   input  logic [4:0]   load_entry,
   input  logic [2:0]   load_lines,
+  input  logic [7:0]   load_lane,         // one-hot 64-bit lane of the header
 
   // LANDED WORDS
   input  logic         pk_valid,
@@ -53,6 +54,7 @@ module rfc_top_line (
   output logic [2:0]   line_number,
   output logic [63:0]  header_data,
   output logic [4:0]   entry,
+  output logic [7:0]   header_lane,
   output logic [511:0] line_data
 );
 
@@ -269,6 +271,7 @@ module rfc_top_line (
     tile_set <= load_set;
     tile_index <= load_tile;
     entry <= load_entry;
+    header_lane <= load_lane;
   end
 
   // LINE NUMBER

@@ -96,6 +96,7 @@ module rfc_top_merge (
   logic [7:0][2:0]     line_number;
   logic [7:0][63:0]    header_data;
   logic [7:0][4:0]     entry;
+  logic [7:0][7:0]     header_lane;
   logic [7:0][511:0]   line_data;
 
   // DESCRIPTOR START
@@ -185,6 +186,15 @@ module rfc_top_merge (
     .done_lines      (done_lines)
   );
 
+  // HEADER LANE
+  // The 64-bit lane of a tile's header is decoded once, as the tile is taken, so the wide data
+  // multiplexer only gathers it. The frame set of a tile stays active until the tile is released.
+  logic [2:0] done_lane_index;
+  logic [7:0] done_lane;
+
+  assign done_lane_index = active_header[done_set][5:3] + done_tile[2:0];
+  assign done_lane = 8'd1 << done_lane_index;
+
   // TILE TAKE
   logic [7:0] take;
 
@@ -225,6 +235,7 @@ module rfc_top_merge (
       .load_tile      (done_tile),
       .load_entry     (done_entry),
       .load_lines     (done_lines),
+      .load_lane      (done_lane),
       .pk_valid       (pk_valid[k]),
       .pk_data        (pk_data[k]),
       .pk_last        (pk_last[k]),
@@ -242,6 +253,7 @@ module rfc_top_merge (
       .line_number    (line_number[k]),
       .header_data    (header_data[k]),
       .entry          (entry[k]),
+      .header_lane    (header_lane[k]),
       .line_data      (line_data[k])
     );
   end
@@ -281,26 +293,35 @@ module rfc_top_merge (
   end
 
   // WRITE ADDRESS CHANNEL
-  // The addresses are formed here from the tile index of the selected slice, so the slices
-  // share one set of adders. The active set of a tile stays in place until the tile is
+  // The head entry's fields are gathered from its slice into a stage register, and the
+  // addresses are formed from that stage, so the long wires from the slices and the adders
+  // fall in separate cycles. The active set of a tile stays in place until the tile is
   // released, because the frame two back must be complete before a set is loaded again.
   logic        aw_empty;
   logic        aw_load;
+  logic        aw_stage_load;
   logic        aw_take;
   logic [7:0]  aw_select;
   logic        aw_header;
   logic [1:0]  aw_set;
   logic [15:0] aw_tile;
   logic [2:0]  aw_line;
+  logic [4:0]  aw_id;
+  logic        stage_valid;
+  logic        stage_header;
+  logic [1:0]  stage_set;
+  logic [15:0] stage_tile;
+  logic [2:0]  stage_line;
+  logic [4:0]  stage_id;
   logic [18:0] aw_line_offset;
   logic [39:3] aw_header_addr;
   logic [39:6] aw_line_addr;
   logic [39:3] aw_addr_next;
-  logic [4:0]  aw_id_next;
 
   assign aw_empty = aw_pointer == write_pointer;
   assign aw_load = axi_awready || !axi_awvalid;
-  assign aw_take = aw_load && !aw_empty;
+  assign aw_stage_load = aw_load || !stage_valid;
+  assign aw_take = aw_stage_load && !aw_empty;
   assign aw_take_header = (aw_take && aw_header) ? aw_select : 8'd0;
   assign aw_take_line = (aw_take && !aw_header) ? aw_select : 8'd0;
 
@@ -308,19 +329,19 @@ module rfc_top_merge (
     aw_set = 2'd0;
     aw_tile = 16'd0;
     aw_line = 3'd0;
-    aw_id_next = 5'd0;
+    aw_id = 5'd0;
     for (int k = 0; k < 8; k++) begin
       if (aw_select[k]) begin
         aw_set = aw_set | tile_set[k];
         aw_tile = aw_tile | tile_index[k];
         aw_line = aw_line | line_number[k];
-        aw_id_next = aw_id_next | entry[k];
+        aw_id = aw_id | entry[k];
       end
     end
   end
 
   // The head entry of the address channel is held in its own register, as for the data
-  // channel below, so the adders start from a flop.
+  // channel below, so the gather starts from a flop.
   logic [7:0] aw_stay_select;
   logic       aw_stay_header;
   logic [7:0] aw_next_select;
@@ -351,23 +372,45 @@ module rfc_top_merge (
     aw_header <= aw_take ? aw_next_header : aw_stay_header;
   end
 
-  // A tile takes five 64-byte lines, so its first line is the tile index times five.
-  assign aw_line_offset = {1'b0, aw_tile, 2'd0} + 19'(aw_tile) + 19'(aw_line);
-  assign aw_header_addr = active_header[aw_set] + 37'(aw_tile);
-  assign aw_line_addr = active_base[aw_set] + 34'(aw_line_offset);
-  assign aw_addr_next = aw_header ? aw_header_addr : {aw_line_addr, 3'd0};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_pointer <= 3'd0;
+      stage_valid <= 1'b0;
       axi_awvalid <= 1'b0;
     end else begin
       aw_pointer <= aw_pointer + 3'(aw_take);
+      if (aw_stage_load) begin
+        stage_valid <= !aw_empty;
+      end
       if (aw_load) begin
-        axi_awvalid <= !aw_empty;
+        axi_awvalid <= stage_valid;
       end
     end
   end
+
+  // ADDRESS STAGE
+  logic stage_clk;
+
+  rfc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (aw_stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_header <= aw_header;
+    stage_set <= aw_set;
+    stage_tile <= aw_tile;
+    stage_line <= aw_line;
+    stage_id <= aw_id;
+  end
+
+  // A tile takes five 64-byte lines, so its first line is the tile index times five.
+  assign aw_line_offset = {1'b0, stage_tile, 2'd0} + 19'(stage_tile) + 19'(stage_line);
+  assign aw_header_addr = active_header[stage_set] + 37'(stage_tile);
+  assign aw_line_addr = active_base[stage_set] + 34'(aw_line_offset);
+  assign aw_addr_next = stage_header ? aw_header_addr : {aw_line_addr, 3'd0};
 
   // The ready drives only the clock gates of the channel registers, to keep its path short.
   logic aw_clk;
@@ -383,7 +426,7 @@ module rfc_top_merge (
   // request.
   always_ff @(posedge aw_clk) begin
     axi_awaddr <= {aw_addr_next, 3'd0};
-    axi_awid <= {1'b0, aw_id_next};
+    axi_awid <= {1'b0, stage_id};
     axi_awcache <= awcache;
     axi_awprot <= awprot;
     axi_awqos <= awqos;
@@ -403,13 +446,7 @@ module rfc_top_merge (
   logic         w_take;
   logic [7:0]   w_select;
   logic         w_header;
-  logic [511:0] line_word;
   logic [63:0]  header_word;
-  logic [1:0]   w_set;
-  logic [2:0]   w_tile;
-  logic [2:0]   header_lane;
-  logic [511:0] w_data_next;
-  logic [63:0]  w_strobe_next;
 
   assign w_empty = w_pointer == write_pointer;
   assign w_load = axi_wready || !axi_wvalid;
@@ -419,29 +456,10 @@ module rfc_top_merge (
   assign w_take_line = (w_take && !w_header) ? w_select : 8'd0;
 
   always_comb begin
-    line_word = '0;
     header_word = '0;
-    w_set = 2'd0;
-    w_tile = 3'd0;
     for (int k = 0; k < 8; k++) begin
       if (w_select[k]) begin
-        line_word = line_word | line_data[k];
         header_word = header_word | header_data[k];
-        w_set = w_set | tile_set[k];
-        w_tile = w_tile | tile_index[k][2:0];
-      end
-    end
-    header_lane = active_header[w_set][5:3] + w_tile;
-    for (int j = 0; j < 8; j++) begin
-      if (!w_header) begin
-        w_data_next[64*j +: 64] = line_word[64*j +: 64];
-        w_strobe_next[8*j +: 8] = 8'hFF;
-      end else if (header_lane == 3'(j)) begin
-        w_data_next[64*j +: 64] = header_word;
-        w_strobe_next[8*j +: 8] = 8'hFF;
-      end else begin
-        w_data_next[64*j +: 64] = 64'd0;
-        w_strobe_next[8*j +: 8] = 8'h00;
       end
     end
   end
@@ -491,10 +509,46 @@ module rfc_top_merge (
     w_header <= w_take ? next_header : stay_header;
   end
 
+  // Each quarter of the data register has its own copy of the head entry, since one
+  // register cannot reach the 4,600 gates of the multiplexer across the strip in time.
   for (genvar q = 0; q < 4; q++) begin : g_w_quarter
+    logic [7:0]   select;
+    logic         header;
+    logic [127:0] line_word;
+    logic [1:0]   lane;
+    logic [127:0] data_next;
+    logic [15:0]  strobe_next;
     logic         w_clk;
     logic [127:0] data;
     logic [15:0]  strobe;
+
+    always_ff @(posedge clk) begin
+      select <= w_take ? next_select : stay_select;
+      header <= w_take ? next_header : stay_header;
+    end
+
+    always_comb begin
+      line_word = '0;
+      lane = 2'd0;
+      for (int k = 0; k < 8; k++) begin
+        if (select[k]) begin
+          line_word = line_word | line_data[k][128*q +: 128];
+          lane = lane | header_lane[k][2*q +: 2];
+        end
+      end
+      for (int j = 0; j < 2; j++) begin
+        if (!header) begin
+          data_next[64*j +: 64] = line_word[64*j +: 64];
+          strobe_next[8*j +: 8] = 8'hFF;
+        end else if (lane[j]) begin
+          data_next[64*j +: 64] = header_word;
+          strobe_next[8*j +: 8] = 8'hFF;
+        end else begin
+          data_next[64*j +: 64] = 64'd0;
+          strobe_next[8*j +: 8] = 8'h00;
+        end
+      end
+    end
 
     rfc_clock_gate u_w_gate (
       .clk         (clk),
@@ -504,12 +558,28 @@ module rfc_top_merge (
     );
 
     always_ff @(posedge w_clk) begin
-      data <= w_data_next[128*q +: 128];
-      strobe <= w_strobe_next[16*q +: 16];
+      data <= data_next;
+      strobe <= strobe_next;
     end
 
     assign axi_wdata[128*q +: 128] = data;
     assign axi_wstrb[16*q +: 16] = strobe;
+  end
+
+  // CHECKS
+  // The lane decoded at the take of the tile must still be the one of its header address.
+  function automatic logic [7:0] lane_of(input logic [1:0] set, input logic [15:0] tile);
+    lane_of = 8'd1 << 3'(active_header[set][5:3] + tile[2:0]);
+  endfunction
+
+  for (genvar k = 0; k < 8; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) w_take_header[k] |-> header_lane[k] == lane_of(tile_set[k], tile_index[k]))
+      else $error("header lane differs from the header address");
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_copy_check
+    assert property (@(posedge clk) disable iff (!rst_n) g_w_quarter[q].select == w_select && g_w_quarter[q].header == w_header)
+      else $error("data channel head copies differ");
   end
 
 endmodule
