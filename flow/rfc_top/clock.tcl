@@ -15,7 +15,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # near 30 ps, where the builder's own clusters left up to 51 ps.
 set leaf_cluster_size 16
 set leaf_cluster_diameter 40      ;# um
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Without a bound the builder spends skew on timing, which left 66 ps between port registers
+# after routing.
+set clock_max_skew 25             ;# ps
+build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
