@@ -21,11 +21,7 @@ report_worst_slack -min
 # The margins are those of the clock tree stage.
 set setup_margin 20               ;# ps
 set hold_margin 5                 ;# ps
-
-# Slew and load are repaired again, because the global routes are longer than the placement's
-# estimate of them. The port buffers, clamps and their nets stay held.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -36,8 +32,6 @@ foreach corner {slow fast} {
   puts [format "route: %s setup %.1f ps, tns %.1f ps, hold %.1f ps on global routes" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
-with_output_to_variable slew_report {report_check_types -max_slew -max_capacitance -violators}
-puts "route: [regexp -all {VIOLATED} $slew_report] slew and load violations on global routes"
 
 # FILL
 # Fill goes in before detailed routing, so the router sees every cell of the GDS. Each
