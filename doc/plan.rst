@@ -263,8 +263,13 @@ ten cycles a line, so a tile of five lines (incompressible) leaves its slice in
 about 60 cycles, and the two ports deliver one tile to each slice every 64
 cycles.
 
-A write is done one edge after both the AW and the W register have taken it,
-so the AXI readies drive only the channel registers and the done flags.
+A write is done one edge after both the address stage and the W register have
+taken it, so the AXI readies drive only the channel registers and the done
+flags. The address stage holds the head entry's set, tile index, line number
+and tracking entry, gathered from its slice, and the AW register loads the
+address formed from the stage one cycle later. The header's 64-bit lane is
+decoded once, when the tile register is loaded, and each quarter of the W
+register has its own copy of the head entry.
 
 The write path, counted from the edge T at which the slice hands over an item:
 
@@ -284,11 +289,17 @@ The write path, counted from the edge T at which the slice hands over an item:
      - descriptor: tracking entry taken and address pipeline started (at the
        earliest)
    * - T+4
-     - last word of a line: line in the AW and W registers (at the earliest)
+     - last word of a line: line in the W register and the address stage (at
+       the earliest)
+   * - T+5
+     - last word of a line: address in the AW register (at the earliest)
    * - T+10
      - descriptor: tile register loaded with the addresses, header requested
    * - T+12
-     - descriptor: header in the AW and W registers (at the earliest)
+     - descriptor: header in the W register and the address stage (at the
+       earliest)
+   * - T+13
+     - descriptor: header address in the AW register (at the earliest)
 
 Counted from the edge at which the slice loads its output register, the
 landing and transit registers add two cycles to each of these paths against
@@ -542,6 +553,14 @@ failing test, and its commit names that reason. The outline that the frozen
 RTL gives is below. The slice is sized for 53% utilisation of its core less
 the banks, their halos and pin channels at synthesis, and reaches 55.3% once
 placed.
+
+Changes after the freeze:
+
+* Commit ``cdccc95``: the write merge forms the AW address from a stage
+  register and decodes the header lane at the tile's take. Run r10 reported
+  ``u_merge.w_select[7]`` to ``u_merge.g_w_quarter[1].data[17]`` at -208.9 ps
+  and ``u_merge.g_line[4].u_line.tile_set[1]`` to ``u_merge.axi_awaddr[27]``
+  at -194.9 ps (setup, SS). The outline is unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -88,6 +88,14 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r11
+     - RTL merge stage; top with clamps at pins, after the clock tree
+     - -33.7 (tree), detailed route failed
+     - -951
+     - +16.5
+     - 15,307 edges over adjusted capacity
+     - 899,735
+     - 584.5 x 244.9 um
    * - r09
      - top routed and merged GDS (extracted)
      - -204.4
@@ -101,3 +109,4 @@ The layout pictures are ``rfc_slice_place.png`` (run r02), ``rfc_top_place.png``
 only, since the picture is too coarse to draw the top's cells), the routed layouts ``rfc_slice_final.png``
 (run r08) and ``rfc_top_final.png`` (run r09), and ``rfc_top_congestion.png``, the gcell edges that global
 routing left over their adjusted capacity in run r09 (``scripts/congestion_picture.py``).
+``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.
