@@ -88,6 +88,14 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r12
+     - top routed with the merge stage, sign-off slack, electrical, crossings
+     - -144.5 (func_on), -66.4 (func_off)
+     - -1,633
+     - +6.6
+     - 14,188 edges over adjusted capacity, settled
+     - 0 (router)
+     - 584.5 x 244.9 um
    * - r11
      - RTL merge stage; top with clamps at pins, after the clock tree
      - -33.7 (tree), detailed route failed
@@ -107,6 +115,6 @@ the stage says otherwise.
 
 The layout pictures are ``rfc_slice_place.png`` (run r02), ``rfc_top_place.png`` (run r04, slices and strip
 only, since the picture is too coarse to draw the top's cells), the routed layouts ``rfc_slice_final.png``
-(run r08) and ``rfc_top_final.png`` (run r09), and ``rfc_top_congestion.png``, the gcell edges that global
-routing left over their adjusted capacity in run r09 (``scripts/congestion_picture.py``).
+(run r08) and ``rfc_top_final.png`` (run r12), and ``rfc_top_congestion.png``, the gcell edges that global
+routing left over their adjusted capacity in run r12 (``scripts/congestion_picture.py``).
 ``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.
