@@ -424,8 +424,11 @@ sides of the boundary see the same mean arrival. ``reg_clk`` drives only the
 register-port interface at the west end of the north strip.
 
 The project's clock check measures, at each level, mode and corner, the
-spread of clock arrivals over the port registers and holds it to 30 ps, the
-skew bound that the slice's tree is built to. It prints the insertion delay
+spread of clock arrivals over the port registers and holds it to 3% of the
+clock's period in that mode. For ``clk`` in the functional modes that is 30 ps,
+the skew bound that the slice's tree is built to. A port register is one that a
+path timed in the mode joins to a port, so the scan chains' first and last
+registers count in shift alone. The check prints the insertion delay
 and fails on any clock-tree pin whose slew is over the SDC's 160 ps.
 
 .. list-table::

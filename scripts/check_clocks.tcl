@@ -8,7 +8,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$flow_dir/../constraints/${level}_$mode.sdc"}]
-set max_skew [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : 30.0}]          ;# ps
+# Port registers of a clock may spread over 3% of its period in the mode, 30 ps at 1 GHz.
+set skew_share 0.03
 set max_insertion [expr {[info exists ::env(MAX_INSERTION)] ? $::env(MAX_INSERTION) : ""}]  ;# ps, none by default
 set name "check_clocks $level $mode $corner"
 file mkdir $report_dir
@@ -152,20 +153,24 @@ proc flip_flop {pin} {
   return [expr {[string match *_ASAP7_75t_* $cell] && ![string match ICG* $cell]}]
 }
 
+# Only paths that the mode times count, so scan inputs and outputs start or end none outside shift.
 set port_registers {}
-foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  set instance [get_cells -of_objects $pin]
+set data_pins [all_registers -data_pins]
+foreach path_end [find_timing_paths -from $data_inputs -to $data_pins -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+  set instance [get_cells -of_objects [get_property $path_end endpoint]]
   foreach clock_pin [get_pins -quiet -of_objects $instance -filter "is_register_clock == 1"] {
     if {[flip_flop $clock_pin]} {
       dict set port_registers [get_full_name $clock_pin] 1
     }
   }
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {![get_property $pin is_port] && [get_property $pin is_register_clock] && [flip_flop $pin]} {
+set outputs [all_outputs]
+foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+  if {[get_property $pin is_port] || ![get_property $pin is_register_clock] || ![flip_flop $pin]} {
+    continue
+  }
+  if {[llength [find_timing_paths -from $pin -to $outputs -path_delay max -group_path_count 1]] > 0} {
     dict set port_registers [get_full_name $pin] 1
   }
 }
@@ -205,6 +210,7 @@ foreach clock [all_clocks] {
   }
   set mean [expr {$total / [llength $arrivals]}]
   set skew [expr {$latest - $earliest}]
+  set max_skew [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : $skew_share * [get_property $clock period]}]
   puts [format "%s: %d port registers, insertion %.2f to %.2f ps (mean %.2f), skew %.2f ps (at most %.1f)" \
     $clock_name [llength $arrivals] $earliest $latest $mean $skew $max_skew]
   puts "  earliest $earliest_pin, latest $latest_pin"
