@@ -37,11 +37,11 @@ define session
 	@/usr/bin/time -o $(@:.status=.time) -f "%e s %M KB" $(1) > $(@:.status=.log) 2>&1; echo $$? > $@
 endef
 
-.PHONY: checks check-clocks check-vt check-floorplans check-ir check-faults \
-  fault-clocks fault-vt fault-floorplan fault-ir
+.PHONY: checks check-clocks check-vt check-floorplans check-ir check-sram-markers check-faults \
+  fault-clocks fault-vt fault-floorplan fault-ir fault-sram-markers
 
 # Every check runs, whatever an earlier one gave.
-CHECK_TARGETS := check-flat-timing check-clocks check-vt check-floorplans check-ir
+CHECK_TARGETS := check-flat-timing check-clocks check-vt check-floorplans check-ir check-sram-markers
 
 checks:
 	@failed=""; for target in $(CHECK_TARGETS); do \
@@ -104,6 +104,21 @@ $(CHECKS_DIR)/ir/judged.status: $(CHECKS_DIR)/ir/func_on.status $(CHECKS_DIR)/ir
 check-ir: $(CHECKS_DIR)/ir/func_on.status $(CHECKS_DIR)/ir/func_off.status $(CHECKS_DIR)/ir/judged.status
 	$(call verdicts,$^)
 
+# SRAM PINS IN THE TOP'S DRC
+# The slice's SRAMs have no layout, and the slice's own DRC draws them as their LEF pins. In the
+# top they are empty cells inside the slice's GDS, so this check holds every marker of a failing
+# rule to those pins, placed through the slice's and the top's DEF.
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+sram_markers = python3 scripts/check_sram_markers.py --report $(SIGNOFF_TOP)/report.json --violations $(1) \
+  --top-def $(SIGNOFF_TOP)/layout/final.def --block-def $(SIGNOFF_SLICE)/layout/final.def --block rfc_slice \
+  --sram-lef $(SRAM_LEF) --sram fakeram_256x64
+
+$(CHECKS_DIR)/sram_markers/judged.status: FORCE
+	$(call session,$(call sram_markers,$(SIGNOFF_TOP)/drc/violations.txt))
+
+check-sram-markers: $(CHECKS_DIR)/sram_markers/judged.status
+	$(call verdicts,$^)
+
 # FAULTS
 # Each check is given one bad input and must fail on it, for the reason planted.
 FAULTS_DIR := $(CHECKS_DIR)/faults
@@ -118,7 +133,7 @@ define expect_failure
 	else echo "FAIL fault $(1): the check failed for another reason"; tail -n 5 $(FAULTS_DIR)/$(1).log; exit 1; fi
 endef
 
-check-faults: fault-flat-timing fault-clocks fault-vt fault-floorplan fault-ir
+check-faults: fault-flat-timing fault-clocks fault-vt fault-floorplan fault-ir fault-sram-markers
 
 # A clock-path slew limit below any real clock slew.
 fault-clocks:
@@ -151,3 +166,10 @@ fault-ir:
 	sed -E 's/("text": ")[-+0-9.eE]+ %/\19.0 %/' $(SIGNOFF_TOP)/report.json > $(FAULTS_DIR)/top_report_raised.json
 	$(call expect_failure,ir,sign-off VDD 11\.25%,python3 scripts/check_ir.py \
 	  --top-report $(FAULTS_DIR)/top_report_raised.json --slice-report $(SIGNOFF_SLICE)/report.json)
+
+# The top's markers with the first M4.W.3 marker moved 0.2 um north, between two pins.
+fault-sram-markers:
+	@mkdir -p $(FAULTS_DIR)
+	awk '!moved && $$1 == "M4.W.3" { $$3 += 0.2; $$5 += 0.2; moved = 1 } { print }' \
+	  $(SIGNOFF_TOP)/drc/violations.txt > $(FAULTS_DIR)/violations_moved.txt
+	$(call expect_failure,sram_markers,markers lie off the SRAMs,$(call sram_markers,$(FAULTS_DIR)/violations_moved.txt))
