@@ -29,8 +29,6 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
-# The round runs whether or not anything fails, so the stage always ends on a fresh route of
-# what it changed. Unchanged cells are locked while new and resized ones are placed.
 set fill_cells {}
 foreach inst [$block getInsts] {
   if {[string match FILLER_* [$inst getName]]} {
@@ -39,96 +37,264 @@ foreach inst [$block getInsts] {
 }
 set fill_cells [dict keys $fill_cells]
 remove_fillers
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  return [lsort $pins]
+
+# CLAMPS NEAR THEIR PINS
+# Placement leaves some clamps far along their band from the slice pin that each takes (up to
+# 107 um, run r14), and the slice's output buffer misses the slew limit on that wire, which may
+# take no cell. Each clamp over 40 um from its pin moves to the free sites of its band nearest
+# the pin, and the nets on it are routed again. With every clamp over its pin, detailed routing
+# did not close (runs r11 and r17), so the others stay.
+set clamp_reach [ord::microns_to_dbu 40.0]
+
+proc row_gaps {left right occupied} {
+  set gaps {}
+  set start $left
+  foreach interval [lsort -integer -index 0 $occupied] {
+    lassign $interval low high
+    if {$low > $start} {
+      lappend gaps [list $start [expr {min($low, $right)}]]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $right} {
+    lappend gaps [list $start $right]
+  }
+  return $gaps
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Moves a cell to the free sites of a band nearest to x, and returns how far it moved along.
+proc move_into_band {inst band x} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax]} {
+      lappend rows $row
+      set occupied($row) {}
+    }
   }
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$band yMin] || [$other_box yMin] >= [$band yMax]} continue
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        lappend occupied($row) [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
   }
+  set width [[$inst getMaster] getWidth]
+  set target [expr {$x - $width / 2}]
+  set best ""
+  foreach row $rows {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set left [expr {max([$box xMin], [$band xMin])}]
+    set right [expr {min([$box xMax], [$band xMax])}]
+    foreach gap [row_gaps $left $right $occupied($row)] {
+      lassign $gap low high
+      set first [expr {[$box xMin] + (($low - [$box xMin] + $site - 1) / $site) * $site}]
+      set last [expr {[$box xMin] + (($high - $width - [$box xMin]) / $site) * $site}]
+      if {$last < $first} continue
+      set place [expr {[$box xMin] + (($target - [$box xMin]) / $site) * $site}]
+      set place [expr {min(max($place, $first), $last)}]
+      if {$best eq "" || abs($place - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($place - $target)}] $row $place]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "ERROR: no free sites for [$inst getName] in its band"
+    exit 1
+  }
+  lassign $best distance row place
+  $inst setOrient [$row getOrient]
+  $inst setLocation $place [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  return $distance
 }
-# The margins are those of the clock tree stage.
-set setup_margin 20               ;# ps
-set hold_margin 5                 ;# ps
+
 global_route -start_incremental
-if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
-}
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-
-# TOUCHED NETS
-# Every net on a cell that is new, resized or moved, and every net whose pins changed, loses
-# its wires and is routed again.
-set added 0
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] ne $now} {
-    incr changed
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
+set moved_clamps 0
+set clamp_nets [dict create]
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "rfc_slice"} continue
+  set band [lindex [[$block findRegion clamps_[$slice getName]] getBoundaries] 0]
+  foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [$net getITerms] {
+      set clamp [$load getInst]
+      if {$clamp eq $slice} continue
+      lassign [$load getAvgXY] found load_x load_y
+      if {abs($load_x - $pin_x) + abs($load_y - $pin_y) <= $clamp_reach} continue
+      move_into_band $clamp $band $pin_x
+      foreach clamp_iterm [$clamp getITerms] {
+        set clamp_net [$clamp_iterm getNet]
+        if {$clamp_net ne "NULL" && ![$clamp_net isSpecial]} {
+          dict set clamp_nets [$clamp_net getName] $clamp_net
+        }
+      }
+      incr moved_clamps
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name]} {
-    continue
-  }
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set removed 0
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-foreach net [dict values $touched] {
+foreach net [dict values $clamp_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets routed again"
-
-# ROUTE AGAIN
 global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+set clamp_report $::env(BUILD)/eco_clamps_drc.rpt
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $clamp_report -verbose 1
+puts "eco: $moved_clamps clamps moved to their pins, [dict size $clamp_nets] nets routed again,\
+  [route_violations $clamp_report] router violations"
+
+# The scan_en tree below its root is released for the repair. The tree builder moved clock
+# gates away from their leaves, and those leaves missed the slew limit (231 ps at a gate's SE
+# pin, run r16). The tree's cells stay fixed where they stand.
+set tree_nets {}
+set tree_cells {}
+set next [list [[$block findBTerm scan_en] getNet]]
+while {[llength $next] > 0} {
+  set nets $next
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {[$output isDoNotTouch]} {
+          lappend tree_cells $inst
+          lappend tree_nets $output
+          lappend next $output
+        }
+      }
+    }
+  }
+}
+# The root buffer is the port's own buffer, and stays held.
+set tree_cells [lrange $tree_cells 1 end]
+foreach object [concat $tree_cells $tree_nets] {
+  $object setDoNotTouch 0
+}
+set tree_cell_names [lmap inst $tree_cells {$inst getName}]
+set tree_net_names [lmap net $tree_nets {$net getName}]
+puts "eco: [llength $tree_cells] scan_en tree buffers released"
+
+# The margins are those of the clock tree stage.
+set setup_margin 20               ;# ps
+set hold_margin 5                 ;# ps
 set report $::env(BUILD)/eco_drc.rpt
 file delete -force $report
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report -verbose 1
+if {[repair_routed $setup_margin $hold_margin]} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  set violations [check_routes $report $report]
+} else {
+  proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    return [lsort $pins]
+  }
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+
+  # TOUCHED NETS
+  # Every net on a cell that is new, resized or moved, and every net whose pins changed, loses
+  # its wires and is routed again.
+  set added 0
+  set changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $now} {
+      incr changed
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
+      continue
+    }
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets routed again"
+
+  # ROUTE AGAIN
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $report -verbose 1
+  set channel [open $report]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+# Repair may have removed some of them, so they are found again by name.
+foreach name $tree_cell_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach name $tree_net_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
 
 # CHECKS
-set channel [open $report]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
 puts "eco: $violations router violations"
 if {$violations > 0} {
   puts "WARNING: the ECO left $violations router violations (see $report)"
