@@ -537,7 +537,11 @@ the channels give another 12,800 um2 for repeaters and clamps. A strip 45%
 full routed globally with 3,700 nets crossing 2,800 tracks above a northern
 slice, so the strip is sized by its wiring rather than by its cells. The clamps of the
 southern row are placed in the channel between the rows and those of the
-northern row along the south edge of the strip.
+northern row along the south edge of the strip. Placement puts each clamp near
+its landing register, and the ECO stage then moves every clamp that stands
+more than 40 um from its slice pin to the free sites of its band nearest the
+pin, since the slice's output buffer drives that wire alone. Placing all of
+them over their pins from the start crowded the band too much to route.
 
 The channels between slices are 12 um wide, the largest the requirements
 allow. Their rows are also shorter than the 14 um that tap insertion needs
