@@ -88,6 +88,31 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r18
+     - top: run r14's route with far clamps moved to their pins and the routed repair in the ECO stage; full
+       sign-off (recorded), own checks, gate-level runs
+     - +13.4 (sign-off, SS); flat -17.6 at six outputs
+     - 0 (sign-off)
+     - +5.1 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
+   * - r17
+     - top: every clamp near its pin from placement (stopped in detailed routing)
+     - -152.1 (global routes)
+     - -23,438
+     - +10.7
+     - 17,857 edges over adjusted capacity
+     - 800 after 17 iterations
+     - 584.5 x 245.2 um
+   * - r16
+     - top: routed repair in the ECO stage on run r14's route (r16b; r16a stopped)
+     - +6.4 (flow, extracted)
+     - 0
+     - +5.5 (FF)
+     - as run r14
+     - not checked
+     - 584.5 x 245.2 um
    * - r14
      - top: slew repair after the tree; full sign-off, flat timing, own checks, gate-level runs
      - +1.8 (sign-off, SS)
@@ -131,6 +156,6 @@ the stage says otherwise.
 
 The layout pictures are ``rfc_slice_place.png`` (run r02), ``rfc_top_place.png`` (run r04, slices and strip
 only, since the picture is too coarse to draw the top's cells), the routed layouts ``rfc_slice_final.png``
-(run r13) and ``rfc_top_final.png`` (run r14), and ``rfc_top_congestion.png``, the gcell edges that global
+(run r13) and ``rfc_top_final.png`` (run r18), and ``rfc_top_congestion.png``, the gcell edges that global
 routing left over their adjusted capacity in run r14 (``scripts/congestion_picture.py``).
 ``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.
