@@ -71,6 +71,25 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 # ports quiet, so the top draws its clock, idle logic and leakage, at the timer's own estimate.
 set scene [sta::cmd_scene]
 set slice_milliwatts 0.0
+if {$mode eq "func_off"} {
+  set_power_activity -input -activity 0.0
+}
+
+# The analysis adds the power given to an instance to the timer's own estimate for it, which at
+# the timer's default activity came to 114 mW over the top's cells against the workload's
+# 46.6 mW (run r21). A given power is therefore set less that estimate.
+set estimates [dict create]
+foreach cell [get_cells *] {
+  dict set estimates [string map {\\ {}} [get_full_name $cell]] [lindex [sta::instance_power $cell $scene] 3]
+}
+proc give_power {inst watts} {
+  set cell_name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $::estimates $cell_name]} {
+    give_up "the timer has no instance $cell_name"
+  }
+  psm::set_inst_power $inst $::scene [expr {$watts - [dict get $::estimates $cell_name]}]
+}
+
 if {$mode eq "func_on"} {
   package require json
   set channel [open $::env(SLICE_REPORT)]
@@ -90,6 +109,7 @@ if {$mode eq "func_on"} {
   gets $channel header
   set top_watts 0.0
   set given 0
+  set given_names [dict create]
   set missing 0
   while {[gets $channel line] >= 0} {
     lassign [split $line \t] instance_name cell internal switching leakage total
@@ -97,7 +117,8 @@ if {$mode eq "func_on"} {
       incr missing
       continue
     }
-    psm::set_inst_power [dict get $by_name $instance_name] $scene $total
+    give_power [dict get $by_name $instance_name] $total
+    dict set given_names $instance_name 1
     set top_watts [expr {$top_watts + $total}]
     incr given
   }
@@ -105,8 +126,17 @@ if {$mode eq "func_on"} {
   if {$missing > 0 || $given == 0} {
     give_up "$given instances have a power, $missing in the table are not in the layout"
   }
+  # Cells that the table leaves out draw nothing.
+  set unlisted 0
+  dict for {cell_name inst} $by_name {
+    if {![dict exists $given_names $cell_name] && [dict exists $estimates $cell_name] &&
+        [dict get $estimates $cell_name] != 0.0} {
+      give_power $inst 0.0
+      incr unlisted
+    }
+  }
+  puts "power: $given cells from the table, $unlisted others set to nothing"
 } elseif {$mode eq "func_off"} {
-  set_power_activity -input -activity 0.0
   tee -variable power_report {report_power}
   if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> top_watts]} {
     give_up "no total in the power report"
@@ -119,7 +149,7 @@ foreach slice $slices {
   if {$inst eq "NULL"} {
     give_up "the layout has no $slice"
   }
-  psm::set_inst_power $inst $scene [expr {$slice_milliwatts / 1000.0}]
+  give_power $inst [expr {$slice_milliwatts / 1000.0}]
 }
 puts [format "power: top %.2f mW, each slice %.2f mW" [expr {1000 * $top_watts}] $slice_milliwatts]
 
