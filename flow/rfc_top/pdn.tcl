@@ -19,17 +19,19 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
 
 # BUMP LAYERS
-# M8 and M9 carry the three rails in turn, 10 um a set, so a set lies under every bump of the
-# 50 um array. The straps are 1.6 um wide and 1.733 um apart, which keeps the 1.0 um spacing
-# of wide metal. The offset centres the middle strap of each set on the bump grid.
-set rail_pitch 10.0
+# M8 and M9 carry the three rails in turn in sets of three 1.6 um straps, which keep the 1.0 um
+# spacing of wide metal. On M9 a set is 8 um wide, so at least two straps of each rail lie under
+# every 16 um bump pad wherever the pad falls. With 10 um sets a VSS bump had one, and VSS,
+# which returns the current of both supplies, dropped 2.86% against 2.1% (run r21).
 set rail_width 1.6
-set rail_spacing [expr {$rail_pitch / 3 - $rail_width}]
-set rail_offset [expr {$rail_pitch / 2 - $rail_pitch / 3}]
-add_pdn_stripe -grid top -layer M8 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch \
-  -offset $rail_offset -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid top -layer M9 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch \
-  -offset $rail_offset -nets {VDD VSS VDD_SW}
+set rail_pitch 10.0
+add_pdn_stripe -grid top -layer M8 -width $rail_width -spacing [expr {$rail_pitch / 3 - $rail_width}] \
+  -pitch $rail_pitch -offset [expr {$rail_pitch / 2 - $rail_pitch / 3}] -nets {VDD VSS VDD_SW}
+# The grid rounds a third of 8 um up to 8.001 um for a set, so the spacing is given a little under.
+set bump_rail_pitch 8.0
+set bump_rail_spacing 1.064
+add_pdn_stripe -grid top -layer M9 -width $rail_width -spacing $bump_rail_spacing -pitch $bump_rail_pitch \
+  -offset [expr {$bump_rail_pitch / 2 - $bump_rail_pitch / 3}] -nets {VDD VSS VDD_SW}
 
 # The stock via arrays above M6 break the deck's cut spacing, so these connections get their
 # own cut pitch.
@@ -63,8 +65,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # BUMPS
-# The bumps stand in a 50 um array from 25 um inside the die's lower left corner, and the rails
-# take them in turn along each row, one place further on in the next row. Each bump of a rail
+# The bumps stand in a 50 um array from 25 um inside the die's lower left corner. VSS returns the
+# current of both supplies, so it takes every other bump, in a checkerboard. Of the rest, the
+# bumps over the north strip feed VDD and those over the slices VDD_SW. Each bump of a rail
 # feeds the M9 straps of that rail under its 16 um pad, at points 4 um apart, which is the form
 # the sign-off power sources take.
 set bump_pitch 50.0
@@ -85,19 +88,25 @@ foreach rail $rails {
 }
 
 set sources [dict create]
-set bump_count 0
+set bump_counts [dict create]
 for {set row 0} {25.0 + $row * $bump_pitch + $bump_pad / 2 <= $die_height} {incr row} {
   for {set column 0} {25.0 + $column * $bump_pitch + $bump_pad / 2 <= $die_width} {incr column} {
-    set rail [lindex $rails [expr {($row + $column) % 3}]]
     set bump_x [expr {25.0 + $column * $bump_pitch}]
     set bump_y [expr {25.0 + $row * $bump_pitch}]
+    if {($row + $column) % 2 == 1} {
+      set rail VSS
+    } elseif {$bump_y > $strip_bottom} {
+      set rail VDD
+    } else {
+      set rail VDD_SW
+    }
+    dict incr bump_counts $rail
     foreach strap_x [dict get $straps $rail] {
       if {abs($strap_x - $bump_x) > $bump_pad / 2} continue
       foreach step {-6.0 -2.0 2.0 6.0} {
         dict lappend sources $rail [format {["M9", %.3f, %.3f]} $strap_x [expr {$bump_y + $step}]]
       }
     }
-    incr bump_count
   }
 }
 
@@ -111,4 +120,4 @@ foreach rail $rails {
   puts $file "sources.$rail = \[[join [dict get $sources $rail] {, }]\]"
 }
 close $file
-puts "pdn: $bump_count bumps, power sources in $sources_file"
+puts "pdn: bumps $bump_counts, power sources in $sources_file"
