@@ -20,3 +20,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 12770                    # 134.352 x 95.040 um at 53% utilisation, at RTL freeze

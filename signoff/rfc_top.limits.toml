@@ -68,3 +68,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 32.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 143300                   # 584.496 x 245.160 um from the slices at 53% and 12 um channels, at RTL freeze
