@@ -306,8 +306,8 @@ and ``make check-power-sources`` fails where the copy and the built file differ.
 
 Until run r21 the rails took the bumps in turn, 20 each, over M9 sets of 10 um. Under a VSS
 bump only one VSS strap then lay within the pad, and VSS dropped 2.86% against the top's 2.1%.
-The M9 sets of 8 um took it to 2.16%, and the checkerboard to 1.40% in the project's own
-analysis (``runs/r22_vss_drop.rst``).
+The M9 sets of 8 um took it to 2.16%, and the checkerboard to 1.50%, both at sign-off on run
+r21's layout with M9 redrawn (``runs/r22_vss_drop.rst``).
 
 Checks run
 ----------

@@ -88,6 +88,22 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r23
+     - top: faster leaf buffers for the late port registers in the ECO stage (not adopted)
+     - -15.2 (flow, extracted) at ten ``axi_wdata`` outputs
+     - -45.6
+     - +5.1 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
+   * - r22
+     - top: M9 sets and bump plans redrawn on run r21's layout, sign-off grid and IR, own IR analysis
+     - as run r21
+     - as run r21
+     - as run r21
+     - as run r14
+     - not run
+     - 584.5 x 245.2 um
    * - r21
      - top: run r14's route with the ECO stage's clamp moves, routed repair and last slew swaps; full
        sign-off with bump-fed IR (recorded), own checks, gate-level runs

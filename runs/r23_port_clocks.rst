@@ -1,0 +1,77 @@
+Run r23: pulling in the top's late port registers
+=================================================
+
+The project's clock check holds the clock arrivals at the top's 1,534 port registers to 30 ps
+at each corner. Run r21 spread them over 37.9 ps at SS (539.7 to 577.6 ps), 33.3 ps at TT and
+32.8 ps at FF. This run tries a fix in the ECO stage on run r14's routed top. It was not
+adopted, and the check stays open.
+
+Where the spread came from
+--------------------------
+
+We listed every port register of run r21 with its arrival at SS (sign-off parasitics) and the
+leaf buffer that clocks it. Most lie between 540 and 570 ps. Above that stand six registers of
+``u_track`` and the write merge's headers at 577.4 ps, on ``clkbuf_leaf_262_clk``, a BUFx4 that
+takes 35.5 ps behind a BUFx4 parent that takes 37.5 ps, and one ``select`` register at 572.9 ps.
+The next latest are the write merge's quarter registers at 566 to 570 ps, on leaf buffers below
+the four quarter clock gates, which sit three buffer levels above their registers. Twenty-one
+leaf buffers clock a register more than 26 ps after the earliest.
+
+What was tried
+--------------
+
+A script after the clamp moves of the ECO stage found the port registers as the clock check
+does, and gave each leaf buffer that clocked one more than 27 ps after the earliest the next
+faster buffer (BUFx4 to BUFx6f to BUFx12f, BUFx8 to BUFx12f), or the buffer above it where the
+leaf was already a BUFx12f. The new cells were legalized with all others locked and their nets
+routed again, in up to three passes, ahead of the routed repair. A first version also stepped
+through BUFx8, which at a leaf's load is slower than a BUFx6f (26.5 against 20.7 ps at 5.8 fF in
+the slow Liberty), and the register it was meant to pull in came later.
+
+The passes, with the flow's own extraction at SS::
+
+    eco: clocks pass 1: port registers 540.8 to 579.6 ps at the slow corner, spread 38.9 ps
+    eco: clocks pass 1: 17 clock buffers to swap, 0 registers left
+    eco: clocks pass 2: port registers 540.8 to 570.0 ps at the slow corner, spread 29.2 ps
+    eco: clocks pass 3: port registers 540.8 to 572.1 ps at the slow corner, spread 31.3 ps,
+      latest u_merge.g_w_quarter[1].data[77]$_DFF_P_/CLK
+    eco: clkbuf_13_1__f_clk BUFx4_ASAP7_75t_L -> BUFx6f_ASAP7_75t_L
+    eco: clocks pass 4: port registers 540.8 to 567.6 ps at the slow corner, spread 26.9 ps
+
+Pass 3 shows the weakness of the method: a faster leaf below a clock gate loads the gate's
+buffers, and the gate's other leaves come later.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction, end of the ECO stage)
+     - Run r21
+     - Run r23
+   * - port register spread at SS, after the clamp moves
+     - 38.9 ps (measured in this run before its passes)
+     - 26.9 ps
+   * - setup at SS
+     - +2.0 ps
+     - -15.2 ps, TNS -45.6 ps, at ten ``axi_wdata`` outputs
+   * - hold at SS, FF
+     - +13.1 ps, +5.3 ps
+     - +13.4 ps, +5.1 ps
+   * - router violations
+     - 0
+     - 0
+
+The worst path runs from ``u_merge.g_w_quarter[1].data[122]``, now clocked at 559.1 ps, through
+four BUFx2 buffers that take 334 ps, to ``axi_wdata[250]``. The routed repair had taken its own
+result back as worse than its start, and left those buffers as they were. Run r21's repair had
+ended on different cells from a different start. The layout would have lost setup at sign-off,
+so the script was left out of the flow and ``make signoff`` of run r24 builds run r21's ECO.
+
+Not done
+--------
+
+The trial ran on the flow's extraction only. Neither the clock check nor the sign-off command
+ran on its layout. A fix would need to size a clock gate's buffers as a group, and to follow
+with a sizing pass on the failing output paths, and each needs a trial of its own.
