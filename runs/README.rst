@@ -88,6 +88,14 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r25
+     - top: run r23 with a last setup pass on weak buffers (not adopted); clock spread 30.03 ps at SS
+     - +1.1 (flow, extracted)
+     - 0
+     - +5.2 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
    * - r23
      - top: faster leaf buffers for the late port registers in the ECO stage (not adopted)
      - -15.2 (flow, extracted) at ten ``axi_wdata`` outputs

@@ -1,9 +1,9 @@
-Run r23: pulling in the top's late port registers
-=================================================
+Runs r23 and r25: pulling in the top's late port registers
+==========================================================
 
 The project's clock check holds the clock arrivals at the top's 1,534 port registers to 30 ps
 at each corner. Run r21 spread them over 37.9 ps at SS (539.7 to 577.6 ps), 33.3 ps at TT and
-32.8 ps at FF. This run tries a fix in the ECO stage on run r14's routed top. It was not
+32.8 ps at FF. These runs try a fix in the ECO stage on run r14's routed top. Neither was
 adopted, and the check stays open.
 
 Where the spread came from
@@ -67,11 +67,33 @@ The worst path runs from ``u_merge.g_w_quarter[1].data[122]``, now clocked at 55
 four BUFx2 buffers that take 334 ps, to ``axi_wdata[250]``. The routed repair had taken its own
 result back as worse than its start, and left those buffers as they were. Run r21's repair had
 ended on different cells from a different start. The layout would have lost setup at sign-off,
-so the script was left out of the flow and ``make signoff`` of run r24 builds run r21's ECO.
+so the script was left out of the flow, and ``make signoff`` of run r24 runs the ECO stage of
+run r21.
+
+Run r25: with a setup pass after the last slews
+-----------------------------------------------
+
+Run r25 repeats run r23 and adds a last pass on the paths that still fail setup at SS: each
+buffer or inverter of at most 4x drive whose stage, wire included, takes over 40 ps is swapped
+for the cell of its kind with three times its drive, the held port buffers among them, and the
+new cells are legalized and their nets routed again::
+
+    eco: setup pass 1: 10 endpoints under 0 at the slow corner, worst -14.3 ps, 24 cells to swap
+    eco: setup pass 1: 45 nets routed again, 0 router violations
+    eco: setup pass 2: 0 endpoints under 0 at the slow corner, worst 1.1 ps, 0 cells to swap
+    eco: after slow setup 1.1 ps, tns 0.0 ps, hold 13.4 ps
+    eco: after fast setup 172.8 ps, tns 0.0 ps, hold 5.2 ps
+
+The project's clock check on the final netlist, with the flow's extraction for parasitics,
+read 30.03 ps at SS (540.9 to 570.9 ps, latest ``u_merge.g_w_quarter[2].select[7]``) and
+25.5 ps at FF. The repair and the later passes had moved the latest register 3.3 ps later than
+the clock passes left it. Both scripts stand on the branch ``trial-port-clocks``.
 
 Not done
 --------
 
-The trial ran on the flow's extraction only. Neither the clock check nor the sign-off command
-ran on its layout. A fix would need to size a clock gate's buffers as a group, and to follow
-with a sizing pass on the failing output paths, and each needs a trial of its own.
+The trials ran on the flow's extraction only, and the sign-off command did not run on either
+layout. Run r25 misses the 30 ps by 0.03 ps at SS. The clock passes need a margin that covers
+what the repair does after them, or a last clock pass after the repair. Both trials started
+from run r14's route, while run r24 built a different route (``runs/r24_clean_signoff.rst``),
+so neither applies to that layout as it stands.
