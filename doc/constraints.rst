@@ -283,8 +283,7 @@ M1, M2   rails                 VDD, VSS                      rows
 M5       0.12 um, 5.4 um       VDD, VSS                      strip and channels
 M6       0.288 um, 5.4 um      VDD, VSS or VDD_SW, VSS       everywhere
 M7       0.544 um, 10.8 um     VDD, VSS or VDD_SW, VSS       everywhere
-M8       1.6 um, sets of 10 um VDD, VSS, VDD_SW in turn      whole die
-M9       1.6 um, sets of 8 um  VDD, VSS, VDD_SW in turn      whole die
+M8, M9   1.6 um, sets of 10 um VDD, VSS, VDD_SW in turn      whole die
 ======== ===================== ============================= =========================
 
 Over the slices M6 and M7 carry VDD_SW and VSS from the slices' M5 pins up to M8. The slices'
@@ -296,18 +295,20 @@ extraction rules (0.0084 and 0.0089) so that the flow's own drop analysis can ru
 The bumps stand in a 50 um array from 25 um inside the lower left corner of the die. VSS
 returns the current of both supplies, so it takes every other bump, those where column plus row
 is odd. Of the others, the six in the top row, over the north strip, carry VDD and the 24 over
-the slices VDD_SW. An M9 set is 8 um wide, so at least two straps of each rail lie under every
-16 um pad wherever it falls. ``pdn.tcl`` writes the sign-off power sources to
-``power_sources.toml`` in the block's build folder, as four points 4 um apart on each M9 strap
-of the bump's rail under the pad. The sign-off configuration includes a committed copy,
-``signoff/rfc_top.sources.toml``, because its function checks run before any layout exists,
-and ``make check-power-sources`` fails where the copy and the built file differ. The die holds
-60 bumps: 30 for VSS, fed at 240 points, 24 for VDD_SW at 192 points and 6 for VDD at 48.
+the slices VDD_SW. Every strap set is centred on a bump column, so a VSS bump has one VSS strap
+under its 16 um pad and the other bumps two straps of their rail. ``pdn.tcl`` writes the
+sign-off power sources to ``power_sources.toml`` in the block's build folder, as four points
+4 um apart on each M9 strap of the bump's rail under the pad. The sign-off configuration
+includes a committed copy, ``signoff/rfc_top.sources.toml``, because its function checks run
+before any layout exists, and ``make check-power-sources`` fails where the copy and the built
+file differ. The die holds 60 bumps: 30 for VSS, fed at 120 points, 24 for VDD_SW at 192 points
+and 6 for VDD at 48.
 
-Until run r21 the rails took the bumps in turn, 20 each, over M9 sets of 10 um. Under a VSS
-bump only one VSS strap then lay within the pad, and VSS dropped 2.86% against the top's 2.1%.
-The M9 sets of 8 um took it to 2.16%, and the checkerboard to 1.50%, both at sign-off on run
-r21's layout with M9 redrawn (``runs/r22_vss_drop.rst``).
+Until run r21 the rails took the bumps in turn, 20 each, and VSS dropped 2.86% against the
+top's 2.1%. M9 sets of 8 um, which put two straps of every rail under each pad, took it to
+2.16%, but changed the clock tree that the flow built and the top no longer closed (runs r22
+and r24), so M9 keeps its 10 um sets. The checkerboard alone changes no shape of the layout
+(``runs/r22_vss_drop.rst``, ``runs/r26_top_signoff.rst``).
 
 Checks run
 ----------

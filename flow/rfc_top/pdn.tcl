@@ -19,19 +19,17 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
 
 # BUMP LAYERS
-# M8 and M9 carry the three rails in turn in sets of three 1.6 um straps, which keep the 1.0 um
-# spacing of wide metal. On M9 a set is 8 um wide, so at least two straps of each rail lie under
-# every 16 um bump pad wherever the pad falls. With 10 um sets a VSS bump had one, and VSS,
-# which returns the current of both supplies, dropped 2.86% against 2.1% (run r21).
-set rail_width 1.6
+# M8 and M9 carry the three rails in turn, 10 um a set, so a set lies under every bump of the
+# 50 um array. The straps are 1.6 um wide and 1.733 um apart, which keeps the 1.0 um spacing
+# of wide metal. The offset centres the middle strap of each set on the bump grid.
 set rail_pitch 10.0
-add_pdn_stripe -grid top -layer M8 -width $rail_width -spacing [expr {$rail_pitch / 3 - $rail_width}] \
-  -pitch $rail_pitch -offset [expr {$rail_pitch / 2 - $rail_pitch / 3}] -nets {VDD VSS VDD_SW}
-# The grid rounds a third of 8 um up to 8.001 um for a set, so the spacing is given a little under.
-set bump_rail_pitch 8.0
-set bump_rail_spacing 1.064
-add_pdn_stripe -grid top -layer M9 -width $rail_width -spacing $bump_rail_spacing -pitch $bump_rail_pitch \
-  -offset [expr {$bump_rail_pitch / 2 - $bump_rail_pitch / 3}] -nets {VDD VSS VDD_SW}
+set rail_width 1.6
+set rail_spacing [expr {$rail_pitch / 3 - $rail_width}]
+set rail_offset [expr {$rail_pitch / 2 - $rail_pitch / 3}]
+add_pdn_stripe -grid top -layer M8 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch \
+  -offset $rail_offset -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M9 -width $rail_width -spacing $rail_spacing -pitch $rail_pitch \
+  -offset $rail_offset -nets {VDD VSS VDD_SW}
 
 # The stock via arrays above M6 break the deck's cut spacing, so these connections get their
 # own cut pitch.
