@@ -88,12 +88,30 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r26
+     - top: run r21's layout with VSS on the bump checkerboard (rebuilt equal by commit d11727e); full
+       sign-off (recorded), own checks
+     - +15.3 (sign-off, SS); flat -11.3 at eight outputs
+     - 0 (sign-off)
+     - +5.1 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
    * - r25
      - top: run r23 with a last setup pass on weak buffers (not adopted); clock spread 30.03 ps at SS
      - +1.1 (flow, extracted)
      - 0
      - +5.2 (FF)
      - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
+   * - r24
+     - ``make signoff`` on a clean clone of commit 54e87e4 (M9 in 8 um sets): slice PASS, top ECO stage
+       stopped in legalization
+     - -309.7 (global routes)
+     - -109,901
+     - -22.1 (FF, global routes)
+     - 14,898 edges over adjusted capacity
      - 0 (router)
      - 584.5 x 245.2 um
    * - r23
@@ -198,6 +216,6 @@ the stage says otherwise.
 
 The layout pictures are ``rfc_slice_place.png`` (run r02), ``rfc_top_place.png`` (run r04, slices and strip
 only, since the picture is too coarse to draw the top's cells), the routed layouts ``rfc_slice_final.png``
-(run r13) and ``rfc_top_final.png`` (run r21), and ``rfc_top_congestion.png``, the gcell edges that global
+(run r13) and ``rfc_top_final.png`` (runs r21 and r26, the same layout), and ``rfc_top_congestion.png``, the gcell edges that global
 routing left over their adjusted capacity in run r14 (``scripts/congestion_picture.py``).
 ``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.

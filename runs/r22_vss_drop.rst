@@ -3,8 +3,8 @@ Run r22: the drop on VSS, and the project's own IR analysis
 
 Run r21 fed the top's rails at their bumps and left VSS at 2.86% at the workload, against the
 top's share of 2.1%. The project's own analysis of the same layout read about three times the
-sign-off figures. This run finds both causes on run r21's layout and chooses the grid and bump
-plan that ``make signoff`` builds in run r24.
+sign-off figures. This run finds both causes on run r21's layout and compares grid and bump
+plans on it.
 
 The own analysis
 ----------------
@@ -92,6 +92,14 @@ Redrawn at the old pitch, the layout gave the same 2.8594% as run r21.
      - 1.53%
      - 1.21%
      - 1.50%
+   * - 10 um, checkerboard (30, 6, 24), own
+     - 1.46%
+     - 1.17%
+     - 1.70%
+   * - 10 um, checkerboard (30, 6, 24), sign-off (run r26)
+     - 1.55%
+     - 1.23%
+     - 1.83%
 
 Sets of 8 um put at least two straps of each rail under every pad, and took VSS to 2.16%, still
 over. In the checkerboard VSS takes every other bump, and all three rails pass sign-off with
@@ -105,14 +113,15 @@ The six other bumps of the top row, over the north strip where the top's cells a
 and the 24 over the slices VDD_SW. VDD drops less with six bumps over its cells than with 20
 spread over the die.
 
-``flow/rfc_top/pdn.tcl`` now draws M9 in 8 um sets (the grid rounds an even third up, so the
-spacing is 1.064 um) and assigns the bumps as the checkerboard. M8 and the layers below keep
-their shapes, so placement and routing are those of run r21. The power grid script's own
-sources agree with the scratch script's within 6 nm.
+Commit 54e87e4 drew M9 in 8 um sets (the grid rounds an even third up, so the spacing was
+1.064 um) and assigned the bumps as the checkerboard. The power grid script's own sources
+agreed with the scratch script's within 6 nm. In the clean build of run r24 the new M9 changed
+the clock tree and the top did not close, so commit d11727e keeps M9 in 10 um sets and only
+the checkerboard. Under a VSS bump one VSS strap then lies within the pad, and VSS is fed at
+120 points.
 
 Not checked
 -----------
 
-The variants were drawn on run r21's layout by a scratch script, not by the flow. The DRC deck
-was not run on them. Run r24 builds the chosen grid from a clean checkout and runs every check
-on it.
+The 8 um variants were drawn on run r21's layout by a scratch script, not by the flow, and the
+DRC deck was not run on them.
