@@ -3,6 +3,8 @@
 # netlist, layout, parasitics, power table and report. The variables can point elsewhere.
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 2
+CHECK_SESSIONS := 5
+CHECKS_STEP_THREADS := $(shell expr $(CHECK_SESSIONS) \* $(CHECK_THREADS))
 SIGNOFF_SLICE ?= $(BUILD)/signoff/rfc_slice
 SIGNOFF_TOP ?= $(BUILD)/signoff/rfc_top
 SLICE_NETLIST ?= $(SIGNOFF_SLICE)/layout/final.v
@@ -40,13 +42,15 @@ endef
 .PHONY: checks check-clocks check-vt check-floorplans check-ir check-sram-markers check-power-sources \
   check-faults power-sources fault-clocks fault-vt fault-floorplan fault-ir fault-sram-markers fault-power-sources
 
-# Every check runs, whatever an earlier one gave.
+# Every check runs, whatever an earlier one gave. The sessions of one check run side by side, at
+# most CHECK_SESSIONS at once.
 CHECK_TARGETS := check-flat-timing check-clocks check-vt check-floorplans check-ir check-sram-markers \
   check-power-sources
 
 checks:
 	@failed=""; for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; done; \
+	  $(MAKE) --no-print-directory -j $(CHECK_SESSIONS) -f $(firstword $(MAKEFILE_LIST)) $$target \
+	    || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "PASS checks: $(CHECK_TARGETS)"
 
 # CLOCKS
@@ -151,7 +155,7 @@ define expect_failure
 	else echo "FAIL fault $(1): the check failed for another reason"; tail -n 5 $(FAULTS_DIR)/$(1).log; exit 1; fi
 endef
 
-check-faults: fault-flat-timing fault-clocks fault-vt fault-floorplan fault-ir fault-sram-markers \
+check-faults: fault-flat-timing fault-clock-balance fault-clocks fault-vt fault-floorplan fault-ir fault-sram-markers \
   fault-power-sources
 
 # A clock-path slew limit below any real clock slew.

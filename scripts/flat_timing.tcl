@@ -113,12 +113,38 @@ tee -quiet -file $report {report_checks -path_delay max -group_path_count 20 -fi
 tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 2}
 tee -quiet -append -file $report {report_check_types -max_delay -min_delay -recovery -removal -violators -digits 2}
 
-set figures [format "setup WNS %.2f ps TNS %.2f ps, hold WNS %.2f ps TNS %.2f ps" \
-  $setup_wns $setup_tns $hold_wns $hold_tns]
+# CLOCK BALANCE
+# The port budgets count from the mean arrival over both levels' registers, so the slices' and
+# the top's own registers must be reached within 10 ps of each other on average.
+set balance_limit 10.0            ;# ps
+set sinks [::clock_arrival::sinks clk]
+if {[dict size $sinks] != 1} {
+  give_up "clock arrivals for [dict size $sinks] corners, where one was loaded"
+}
+set slice_arrivals {}
+set top_arrivals {}
+dict for {pin latency} [lindex $sinks 1] {
+  if {[lindex [split [get_full_name $pin] /] 0] in $slices} {
+    lappend slice_arrivals $latency
+  } else {
+    lappend top_arrivals $latency
+  }
+}
+if {[llength $slice_arrivals] == 0 || [llength $top_arrivals] == 0} {
+  give_up "no clock arrivals at the slices' or the top's registers"
+}
+set slice_mean [expr {[tcl::mathop::+ {*}$slice_arrivals] / [llength $slice_arrivals]}]
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set balance [expr {$top_mean - $slice_mean}]
+puts [format "balance: %d slice registers at %.2f ps, %d top registers at %.2f ps, difference %.2f ps" \
+  [llength $slice_arrivals] $slice_mean [llength $top_arrivals] $top_mean $balance]
+
+set figures [format "setup WNS %.2f ps TNS %.2f ps, hold WNS %.2f ps TNS %.2f ps, clock means %.2f ps apart (at most %.1f)" \
+  $setup_wns $setup_tns $hold_wns $hold_tns $balance $balance_limit]
 if {[llength $missing] > 0} {
   give_up "$figures, but [llength $missing] loaded nets lack parasitics ([lrange $missing 0 4])"
 }
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || abs($balance) > $balance_limit} {
   puts "FAIL $name: $figures (report $report)"
   exit 1
 }
