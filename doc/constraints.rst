@@ -67,14 +67,16 @@ Ingest                   ``enc_*``, ``dec_*``                           clk     
 Status                   ``st_req_*`` in, ``st_rsp_*`` out              clk      450 ps  450 ps
 AXI write                ``axi_*``                                      clk      500 ps  500 ps
 Register port            ``reg_*``                                      reg_clk  1600 ps 1600 ps
-Test                     ``scan_in``, ``scan_en``, ``test_mode``,       clk      2500 ps 2500 ps
-                         ``scan_out``
+Test                     ``scan_in[54:0]``, ``scan_en``, ``test_mode``, clk      2500 ps 2500 ps
+                         ``scan_out[54:0]``
+Test, ``reg_clk`` chain  ``scan_in[55]``, ``scan_out[55]``              reg_clk  2500 ps 2500 ps
 ======================== ============================================== ======== ======= ========
 
 Every minimum delay is 0 ps, so each port keeps a hold check against its own register. The
 test budget is a quarter of the shift period and leaves the tester the rest. The scan ports
-are timed against ``clk`` even for the one top chain in ``reg_clk``. In shift both clocks
-have the same period and phase, so that chain sees the same budget.
+of the one top chain in ``reg_clk`` (``scan_in[55]`` and ``scan_out[55]``) are timed
+against ``reg_clk``, the others against ``clk``. In shift both clocks have the same period,
+so every chain sees the same budget.
 
 Slice budgets
 -------------
@@ -213,10 +215,11 @@ PD_SLICE   ``u_slice0`` to ``u_slice7``       VDD_SW        VSS
 
 The power state table has two states: both supplies on (``SLICES_ON``), and VDD on with
 VDD_SW off (``SLICES_OFF``). VDD_SW is switched by the board regulator, so no switch cell is
-described. The isolation strategy covers every PD_SLICE output, clamps to 0, sits in the
-parent, is powered by VDD and is enabled by ``clamp_enable_n`` active low. The clamps are
-instantiated in the RTL (``rfc_clamp``) rather than inserted by a tool. Both domains run at
-0.63 V, so there are no level shifters, and no state is retained.
+described. Eight isolation strategies, one a slice, cover every PD_SLICE output. Each clamps
+to 0, sits in the parent, is powered by VDD and is enabled, active low, by that slice's own
+bit of ``clamp_enable_n``. The clamps are instantiated in the RTL (``rfc_clamp``) rather than
+inserted by a tool. Both domains run at 0.63 V, so there are no level shifters, and no state
+is retained.
 
 ``scripts/check_clamps.tcl`` holds a synthesized or placed top netlist to the UPF. It reads
 the domain, its supplies and the isolation signal from the UPF and requires that:
@@ -242,28 +245,30 @@ Top floorplan and supplies
 The slice size is read from the master of ``u_slice0``. Slices are placed R0, ``u_slice0`` to
 ``u_slice3`` in the northern row and ``u_slice4`` to ``u_slice7`` in the southern row, on a
 0.432 um grid in x (8 sites and 9 M5 tracks) and on rows in y. The channels are the largest
-that stay within 12 um on that grid, and the west margin is one channel wide. The southern row
-sits on the core's south edge and the eastern column on its east edge. The north strip holds
-every standard cell of the netlist at 45% utilisation, which leaves room for the scan swap
-that follows. With the planned slice outline of 126.144 x 88.02 um and the first synthesis
-of the top (49,250 cells, 7,496 um2 of standard cells) this gives:
+that stay within 12 um on that grid, and the west margin is 12 um rounded up to the grid. The
+southern row sits on the core's south edge and the eastern column on its east edge. The
+north strip holds every standard cell of the netlist at 30% utilisation, which leaves room
+for the scan swap that follows and for the wires that cross it. With the slice outline of
+134.352 x 95.040 um and the top's 7,565 um2 of standard cells, run r14 got:
 
 ================= ==========================
 Item              Value
 ================= ==========================
 Channels          11.664 um (x), 11.880 um (y)
-North strip       30.24 um
-Die               551.664 x 218.16 um
-Aspect            2.53
+West margin       12.096 um
+North strip       43.20 um
+Die               584.496 x 245.160 um
+Aspect            2.384
 ================= ==========================
 
 Each slice has a halo of 1.08 um in x and 0.54 um in y. Taps (``TAPCELL_ASAP7_75t_R``) are
 placed 25 um apart in every row and at both row ends, so no cell is more than 25 um from a
 tap in its own row. Row pieces that come out of the cut without a tap get one in the middle.
-The 220 clamps of each slice are held in an inclusive region of at least two rows right
-above the slice's north edge. Soft blockages keep logic out of the vertical channels, the
-west margin beside the slices and the upper part of the middle channel, which carry the
-southern row's wires to the strip.
+The 220 clamps of each slice, its clamp-enable register and its landing and ready registers
+are held in a region of at least two rows right above the slice's north edge. The transit
+registers of each column's two slices are held in a band of the strip just above. Soft
+blockages keep logic out of the vertical channels, the west margin beside the slices and the
+upper part of the middle channel, which carry the southern row's wires to the strip.
 
 ``flow/pins/place_pins.tcl`` places every pin by name. The north edge carries the codec
 cluster's 390 pins (``enc_``, ``st_``, ``dec_``) on its western half and the fabric's 662 AXI

@@ -413,9 +413,10 @@ All configuration and status registers are in the core domain, so the
 power-control register, the clamps and the bitmap share one clock. The only
 crossings are the register port's request and acknowledge levels, which pass
 ``rfc_sync`` synchronisers, its address and data hold registers, which the
-core reads only while the request level is stable, and the two reset
-synchronisers. The two clocks are therefore constrained as asynchronous
-groups, and that is the only timing exception between them.
+core reads only while the request level is stable, the core's read data,
+which the port loads only after the acknowledge level has been synchronised,
+and the two reset synchronisers. Each of these paths is bounded to one core
+period and has no hold check. There is no clock group between the two clocks.
 
 ``clk`` enters at the west edge and drives the top's tree and the eight slice
 ``clk`` pins. The top's tree balances each slice pin against its sinks using
@@ -494,9 +495,10 @@ a pin channel between them.
   We keep 8.0 um.
 * The channel is a placement blockage. Tap insertion leaves rows shorter than
   14 um beside a macro without taps, so cells are not placed there.
-* A pair is 16.72 + 8.00 + 16.72 = 41.44 um wide. With a 2.0 um halo on its
-  west, east and north sides its keep-out is 45.44 x 44.0 um, 1,999 um2, and
-  both pairs take 3,999 um2.
+* A pair is 16.72 + 8.00 + 16.72 = 41.44 um wide. It stands in a corner of
+  the core with a 4.0 um halo on its inner side and 2.16 um on its north
+  side, so its keep-out is 45.44 x 44.16 um, 2,007 um2, and both pairs take
+  4,013 um2.
 * The pairs stand at the west and east ends of the south edge. The cell region
   between them is 126.0 - 2 x 45.44 = 35.1 um wide, wide enough for taps.
 
@@ -506,13 +508,14 @@ The standard-cell area is estimated from the flip-flops the plan names
 18,400 cells at an assumed 0.093 um2 average take 1,711 um2, about 3,750 um2
 in all. At 53% utilisation that needs 7,080 um2 outside the keep-outs.
 
-A slice of 126.0 x 88.0 um is 11,088 um2, which leaves 7,089 um2 beside and
-above the banks (35.1 x 44.0 um between the pairs and 126.0 x 44.0 um above
-them). The first synthesis replaces the estimate, and the outline is then
-resized to hold 53% utilisation of the core less the macros and their halos.
+A slice of 126.0 x 88.0 um is 11,088 um2, which leaves 7,075 um2 beside and
+above the banks (35.1 x 44.16 um between the pairs and 126.0 x 43.84 um above
+them), 5 um2 short of the 7,080 um2 needed. The first synthesis replaces the
+estimate, and the outline is then resized to hold 53% utilisation of the core
+less the macros and their halos.
 
 All 597 slice pins (377 inputs, 220 outputs) are on the north edge on M5. At
-one M5 track in four (0.192 um) they take 114.6 um of the 126 um edge.
+one M5 track in three (0.144 um) they take 85.8 um, centred on the edge.
 Inputs are in the western part of the edge, facing the router, and outputs in
 the eastern part, facing the write merge.
 
@@ -532,7 +535,7 @@ registers, router, bitmap, registers and write merge.
 The top's cells are estimated at about 21,400 flip-flops (7,800 um2), 12,000
 other cells (1,080 um2) and 1,760 clamps (154 um2), about 9,000 um2. The
 floorplan script sizes the north strip from the synthesized cell area to be
-30% full with all of them (24.0 um in the outline above grows to 42.9 um), and
+30% full with all of them (24.0 um in the outline above grows to 43.2 um), and
 the channels give another 12,800 um2 for repeaters and clamps. A strip 45%
 full routed globally with 3,700 nets crossing 2,800 tracks above a northern
 slice, so the strip is sized by its wiring rather than by its cells. The clamps of the
@@ -548,9 +551,10 @@ the band with it. After the routed repair, each driver of a pin still over
 where it is already the strongest, gets a buffer halfway to its loads. Held
 clamps and ``scan_en`` tree buffers are sized this way too.
 
-The channels between slices are 12 um wide, the largest the requirements
-allow. Their rows are also shorter than the 14 um that tap insertion needs
-beside a macro, so the floorplan script places taps in the channels itself.
+The channels between slices are the widest that the slice grid allows
+within the requirements' 12 um. Their rows are also shorter than the 14 um
+that tap insertion needs beside a macro, so the floorplan script places taps
+in the channels itself.
 
 The southern row's signals rise through the vertical channels and cross the
 northern row on M6 and M7. A southern slice's 597 wires take about 30% of the
@@ -649,15 +653,15 @@ Pins by edge
      - inputs west, outputs east
 
 The north edge carries 1,052 signals. The codec cluster's ports (``enc_``,
-``st_``, ``dec_``, 390 pins) take the western 270 um and the fabric's AXI port
-(662 pins) the eastern 270 um, each in its neighbour's pin order. On M7 the
-AXI pins fit on one track in six (0.384 um, 254 um) and the codec pins on
-one in ten (0.640 um, 250 um).
+``st_``, ``dec_``, 390 pins) take the western half of the edge and the
+fabric's AXI port (662 pins) the eastern half, each spread evenly in its
+neighbour's pin order and alternating between M5 and M7. The codec pins are
+about 0.742 um apart and the AXI pins about 0.437 um.
 
-The 195 west pins are placed on M6 along the upper 112 um of the west edge,
-beside the northern row and the strip. On one track in eight (0.512 um) they
-take 99.8 um. Those beside ``u_slice0`` reach the strip over the slice on M6
-and M7.
+The 195 west pins are spread evenly along the whole west edge, 2 um from each
+corner, about 1.237 um apart and alternating between M4 and M6. From north to
+south they are the register port with ``reg_clk`` and ``reg_rst_n``, then
+``clk`` and ``rst_n``, then the test pins.
 
 Routing layers
 --------------
@@ -719,12 +723,12 @@ uncertainty, 970 ps. The top's part is the longer one:
   the pin-to-register wire and the register's setup, so an input goes
   straight to a register.
 * Slice to top. An output comes straight from a register and reaches its pin
-  within 370 ps. The top's clamp (about 20 ps), the short wire to the landing
-  register in the clamp band and its setup then have 600 ps. The landing
+  within 520 ps. The top's clamp (about 20 ps), the short wire to the landing
+  register in the clamp band and its setup then have 450 ps. The landing
   register has the next cycle for the flight to the router or the merge.
 
 The slice constraints therefore carry an input delay of 600 ps on all input
-pins and an output delay of 600 ps on all output pins, against ``clk``.
+pins and an output delay of 450 ps on all output pins, against ``clk``.
 ``test_mode`` and ``scan_en`` are constant in ``func`` and are timed at 10 ns
 in ``shift``. The top is timed flat across the hierarchy as well, so the split
 is checked from both sides.
@@ -906,8 +910,8 @@ are stitched in layout, by location, after a first global placement.
    * - top
      - 7 in ``clk``
      - ``scan_in[54:48]``, ``scan_out[54:48]``
-     - 16,600
-     - 2,373 to 2,374
+     - 16,735
+     - 2,390 to 2,391
    * - top
      - 1 in ``reg_clk``
      - ``scan_in[55]``, ``scan_out[55]``
@@ -916,12 +920,13 @@ are stitched in layout, by location, after a first global placement.
 
 Slice k's chain i is on top pins ``scan_in[6k+i]`` and ``scan_out[6k+i]``,
 and its scan outputs pass the clamps, which ``test_mode`` opens. The chains of
-one clock in one level are balanced to within one flip-flop. The counts are
-those of the placed layouts (runs r02 and r06), after the landing and transit
-stages were added at the top, and the floorplan check holds the slice's chains
-to at most 1,400 flip-flops and the top's to at most 2,600. The longest chain
-shifts in about 25 us at 100 MHz, which a chain count above the 56 scan pins
-cannot shorten.
+one clock in one level are balanced to within one flip-flop. The eight
+clamp-enable registers stay off the chains, so that shift data cannot close
+the clamps on the slices' scan outputs. The counts are those of the placed
+layouts of runs r02 and r14 (the top of runs r21 and r26 keeps run r14's
+placement), and the floorplan check holds the slice's chains to at most 1,400
+flip-flops and the top's to at most 2,600. The longest chain shifts in about
+24 us at 100 MHz, which a chain count above the 56 scan pins cannot shorten.
 
 Verification
 ============
