@@ -3,6 +3,18 @@ BUILD := $(CURDIR)/build
 RTL_DIR := rtl
 export FLOW_HOME ?= /opt/orfs/flow
 
+# THREADS
+# THREADS is the layout flow's alone, because its results depend on it: a layout is rebuilt with
+# the count that it was closed with. Every other step has its own count, and the step runner keeps
+# the counts of the steps running at once within CORES.
+CORES := 15
+FUNCTION_TOP_THREADS := 6
+FUNCTION_SLICE_THREADS := 3
+EARLY_THREADS := 3
+EQUIVALENCE_THREADS := 2
+SIGNOFF_SLICE_THREADS := 3
+SIGNOFF_TOP_THREADS := 12
+
 # SOURCES
 # The slice keeps its own modules and the bank wrapper. The top reads the slice as a hard block
 # through its timing view, so its sources leave the slice out.
@@ -25,8 +37,9 @@ include tools/checks.mk
 -include models/model.mk
 
 # TARGETS
-.PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-flow ci-equivalence \
-  ci-early-slice ci-early-top check-clamps check-floorplan pictures clean signoff signoff-slice signoff-top
+.PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-place-slice ci-place-top \
+  ci-flow ci-equivalence ci-early-slice ci-early-top check-clamps check-floorplan pictures clean signoff signoff-slice \
+  signoff-top
 
 all: top
 
@@ -43,20 +56,40 @@ top: $(TOP_DIR)/final.gds $(foreach corner,$(CORNERS),$(TOP_DIR)/final.$(corner)
 counts: $(SLICE_DIR)/synth.v $(LANES8_DIR)/synth.v $(TOP_DIR)/synth.v
 	@for dir in $^; do printf "%-40s " $$dir; grep -m1 "\[FLOW-040\]" $$(dirname $$dir)/synth.log | sed 's/.*FLOW-040\] //'; done
 
+# STEP GRAPHS
+# Each step is NAME@THREADS, then the steps that must pass before it and, after a second colon, the
+# steps that must only have ended. scripts/run_steps.sh runs the steps side by side as far as these
+# and CORES allow, keeps each step's output in build/steps/, and counts a step as failed when it
+# fails or when a step that it needs failed.
+
 # CONTINUOUS INTEGRATION
-# Each step runs even if an earlier one failed; scripts/run_ci.sh counts them.
-CI_STEPS := ci-function-slice ci-function-top assertion-faults ci-flow ci-equivalence ci-early-slice ci-early-top
+# Both levels' function checks run beside the flow. The flow is split at the slice's placement,
+# where the equivalence check and the slice's early run start, and goes on to the top's placement.
+CI_STEPS := \
+  ci-function-top@$(FUNCTION_TOP_THREADS) \
+  ci-place-slice@$(THREADS) \
+  ci-function-slice@$(FUNCTION_SLICE_THREADS) \
+  ci-place-top@$(THREADS):ci-place-slice \
+  ci-early-top@$(EARLY_THREADS):ci-place-top \
+  ci-equivalence@$(EQUIVALENCE_THREADS):ci-place-slice \
+  ci-early-slice@$(EARLY_THREADS):ci-place-slice \
+  ci-flow@$(CHECK_THREADS):ci-place-top \
+  assertion-faults@$(SIM_THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
 ci:
-	STEPS_NAME=ci scripts/run_steps.sh $(CI_STEPS)
+	STEPS_NAME=ci STEP_CORES=$(CORES) STEP_LOG_DIR=$(BUILD)/steps/ci scripts/run_steps.sh $(CI_STEPS)
 
 ci-function-slice:
-	signoff run signoff/rfc_slice.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/rfc_slice
+	signoff run signoff/rfc_slice.toml --only $(CI_CHECKS) -j $(FUNCTION_SLICE_THREADS) --out $(SIGNOFF_CI)/rfc_slice
 
 ci-function-top:
-	signoff run signoff/rfc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/rfc_top
+	signoff run signoff/rfc_top.toml --only $(CI_CHECKS) -j $(FUNCTION_TOP_THREADS) --out $(SIGNOFF_CI)/rfc_top
+
+ci-place-slice: $(SLICE_DIR)/place.def
+
+ci-place-top: $(TOP_DIR)/place.def
 
 ci-flow: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 	$(MAKE) check-floorplan BLOCK=rfc_slice
@@ -64,10 +97,10 @@ ci-flow: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 	$(MAKE) check-clamps
 
 ci-early-slice: $(SLICE_DIR)/place.def
-	signoff run signoff/rfc_slice.toml --early $(SLICE_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/rfc_slice.early
+	signoff run signoff/rfc_slice.toml --early $(SLICE_DIR)/place.def -j $(EARLY_THREADS) --out $(SIGNOFF_CI)/rfc_slice.early
 
 ci-early-top: $(TOP_DIR)/place.def
-	signoff run signoff/rfc_top.toml --early $(TOP_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/rfc_top.early
+	signoff run signoff/rfc_top.toml --early $(TOP_DIR)/place.def -j $(EARLY_THREADS) --out $(SIGNOFF_CI)/rfc_top.early
 
 check-clamps: $(TOP_DIR)/place.def
 	DEF=$(TOP_DIR)/place.def SLICE_LEF=$(SLICE_DIR)/views/rfc_slice.lef FLOW_DIR=$(CURDIR)/flow \
@@ -78,30 +111,40 @@ ci-equivalence: $(EQUIVALENCE_PASSED)
 # SIGN-OFF
 # Both levels are built to GDS, the sign-off command judges the slice and then the top, and the
 # project's own checks read what it leaves in build/signoff. Only SIGNOFF PASS passes a level.
-# Each step runs even if an earlier one failed.
-SIGNOFF_STEPS := signoff-slice signoff-top checks check-faults gatesim gatesim-faults
+# The slice's sign-off runs beside the top's layout, and the gate-level runs beside the top's
+# sign-off. The top's run follows the slice's, whose report its levels check reads and which
+# empties its folder when it starts. The gate-level runs share their cell models and chain tables.
+SIGNOFF_STEPS := \
+  views@$(THREADS) \
+  top@$(THREADS):views \
+  signoff-slice@$(SIGNOFF_SLICE_THREADS):views \
+  signoff-top@$(SIGNOFF_TOP_THREADS):top:signoff-slice \
+  gatesim@$(GATE_THREADS):top \
+  gatesim-faults@$(GATE_THREADS):top:gatesim \
+  checks@$(CHECKS_STEP_THREADS):top:signoff-slice,signoff-top \
+  check-faults@$(CHECK_THREADS):top:signoff-slice,signoff-top
 
 signoff:
-	STEPS_NAME=signoff scripts/run_steps.sh $(SIGNOFF_STEPS)
+	STEPS_NAME=signoff STEP_CORES=$(CORES) STEP_LOG_DIR=$(BUILD)/steps/signoff scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-# $(1) configuration, $(2) name
+# $(1) configuration, $(2) name, $(3) threads
 define signoff_level
-	signoff run $(1) -j $(THREADS) > $(BUILD)/signoff-$(2).log 2>&1; tail -n 1 $(BUILD)/signoff-$(2).log
+	signoff run $(1) -j $(3) > $(BUILD)/signoff-$(2).log 2>&1; tail -n 1 $(BUILD)/signoff-$(2).log
 	grep -E "^(PASS|FAIL) " $(BUILD)/signoff-$(2).log
 	tail -n 1 $(BUILD)/signoff-$(2).log | grep -q "^SIGNOFF PASS"
 endef
 
 signoff-slice: $(SLICE_HANDOFF)
-	$(call signoff_level,signoff/rfc_slice.toml,rfc_slice)
+	$(call signoff_level,signoff/rfc_slice.toml,rfc_slice,$(SIGNOFF_SLICE_THREADS))
 
 signoff-top: top
-	$(call signoff_level,signoff/rfc_top.toml,rfc_top)
+	$(call signoff_level,signoff/rfc_top.toml,rfc_top,$(SIGNOFF_TOP_THREADS))
 
 # CHECKS AND PICTURES
 BLOCK ?= rfc_slice
 
 check-floorplan:
-	BUILD=$(BUILD)/$(BLOCK) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) BLOCK=$(BLOCK) \
+	BUILD=$(BUILD)/$(BLOCK) FLOW_DIR=$(CURDIR)/flow THREADS=$(CHECK_THREADS) BLOCK=$(BLOCK) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # Resolutions are in um a pixel, giving pictures about 1,200 pixels wide.
