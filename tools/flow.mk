@@ -22,14 +22,15 @@ EQUIVALENCE_BUDGET ?= 420
 
 # CONTENT STAMPS
 # A stage depends on the hashes of its committed inputs, so a fresh checkout or a touched file with the
-# same content does not redo it. Each stamp is rewritten only when its file's content changes.
+# same content does not redo it. Each stamp is rewritten only when its file's content changes. Steps
+# that run side by side hash the same files, so each make process writes a file of its own first.
 STAMP_DIR := $(BUILD)/stamps
 content = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
 
 $(STAMP_DIR)/%.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $* > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 
 .PRECIOUS: $(STAMP_DIR)/%.sha256
 .PHONY: FORCE
@@ -169,12 +170,12 @@ $(EQUIVALENCE_PASSED): $(SLICE_DIR)/place.odb $(call content,$(SLICE_RTL)) $(cal
 	gatesyn ref --top rfc_slice --lib "$(call cell_libraries,SS) $(SRAM_LIB)" --remove-port scan_out \
 	  --findings $(SLICE_DIR)/eqcheck/in/findings.txt -o $(SLICE_DIR)/eqcheck/in/ref.v $(SLICE_RTL) \
 	  > $(SLICE_DIR)/eqcheck/ref.log 2>&1 || { tail -20 $(SLICE_DIR)/eqcheck/ref.log; exit 1; }
-	BUILD=$(SLICE_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) BLOCK=rfc_slice STAGE=place \
+	BUILD=$(SLICE_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(EQUIVALENCE_THREADS) BLOCK=rfc_slice STAGE=place \
 	NETLIST=$(SLICE_DIR)/eqcheck/in/net.v laypnr -exit flow/lib/equivalence_netlist.tcl \
 	  > $(SLICE_DIR)/eqcheck/netlist.log 2>&1 || { tail -20 $(SLICE_DIR)/eqcheck/netlist.log; exit 1; }
 	cp -r $(SLICE_DIR)/stages $(SLICE_DIR)/eqcheck/in/stages
 	sed -e 's|@TOP@|rfc_slice|' -e 's|@CLOCKS@|clk|' -e 's|@RESET@|rst_n|' -e 's|@CONTROL_RULE@|on|' \
-	  -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	  -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
 	  -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(call cell_libraries,SS) $(SRAM_LIB)))'|" \
 	  tools/eqcheck.job.in > $(SLICE_DIR)/eqcheck/job.yaml
 	cd $$(realpath $(SLICE_DIR)/eqcheck) && eqcheck --config job.yaml > run.log 2>&1; \
