@@ -219,6 +219,15 @@ file delete -force $report
 if {[repair_routed $setup_margin $hold_margin]} {
   source $flow_dir/rfc_top/last_slews.tcl
   fix_last_slews
+
+  # CLOCK BALANCE
+  # The clock moves follow the repair, which they would otherwise send elsewhere (run r27).
+  source $flow_dir/rfc_top/clock_balance.tcl
+  report_clock_means before
+  balance_slice_clocks
+  balance_port_clocks port_clocks
+  source $flow_dir/rfc_top/last_setup.tcl
+  fix_last_setup
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
@@ -334,6 +343,7 @@ save_stage final
 # TIMING AFTER
 extract $rules $::env(BUILD)/eco_after.spef
 report_corners after
+report_clock_means after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_design_area
