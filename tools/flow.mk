@@ -141,7 +141,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call content,flow/rfc_top/route.tcl) 
 	$(call layout,rfc_top,route,$(TOP_SDC),route)
 	grep -E "^route:" $(TOP_DIR)/route.log
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(call content,flow/rfc_top/eco.tcl flow/rfc_top/last_slews.tcl) $(call content,$(TOP_COMMON))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(call content,flow/rfc_top/eco.tcl flow/rfc_top/clock_balance.tcl flow/rfc_top/last_slews.tcl flow/rfc_top/last_setup.tcl) $(call content,$(TOP_COMMON))
 	$(call layout,rfc_top,eco,$(TOP_SDC),eco)
 	grep -E "^eco:" $(TOP_DIR)/eco.log
 
