@@ -424,6 +424,24 @@ the slice's insertion delay from the slice timing view, so registers on both
 sides of the boundary see the same mean arrival. ``reg_clk`` drives only the
 register-port interface at the west end of the north strip.
 
+The routed tree does not keep that balance by itself. It reached the eight
+slice pins 47 ps apart at SS, and its leaves spread the top's port registers
+over 37.9 ps (run r21). After the routed repair, the ECO stage therefore moves
+the buffers that drive an early slice pin alone from LVT to RVT, gives the
+leaves of late port registers faster buffers, and moves the leaves of early
+port registers to RVT. Each leaf moves only where the paths through its
+registers keep their setup and hold margin (``flow/rfc_top/clock_balance.tcl``,
+``runs/r27_r31_clock_balance.rst``).
+
+The insertion delay at the top's registers is about 560 ps at SS. It is set by
+the slices: their own tree takes about 190 ps from the clock pin (the view's
+clock tree paths at SS), and the top's tree takes 300 to 340 ps to reach the
+eight pins across the die, in seven buffer stages of 30 to 55 ps each on the
+strip's long wires. The top's registers are balanced against that sum, six
+stages further and behind the clock gates. A shorter insertion delay needs the
+tree built again with fewer and stronger trunk stages, which moves every
+balance above; that build was not run.
+
 The project's clock check measures, at each level, mode and corner, the
 spread of clock arrivals over the port registers and holds it to 3% of the
 clock's period in that mode. For ``clk`` in the functional modes that is 30 ps,

@@ -88,6 +88,30 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r31
+     - top: run r21's route, ECO stage with the clock moves after the repair and a last setup pass
+     - +9.7 (flow, extracted); flat +8.9
+     - 0
+     - +5.3 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
+   * - r30
+     - top: slice pins, faster late and RVT early leaves ahead of the repair (not adopted)
+     - -17.6 (flow, extracted); flat -15.6
+     - -117.2
+     - +5.3 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
+   * - r27
+     - top: slice pins and faster late leaves ahead of the repair (not adopted); r28 and r29 stopped
+     - -59.9 (flow, extracted); flat -57.5
+     - -425.0
+     - +5.3 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
    * - r26
      - top: run r21's layout with VSS on the bump checkerboard (rebuilt equal by commit d11727e); full
        sign-off (recorded), own checks
