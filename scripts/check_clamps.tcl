@@ -2,7 +2,8 @@ set upf_file upf/rfc_top.upf
 if {[info exists ::env(UPF)]} {
   set upf_file $::env(UPF)
 }
-set clamp_cell AND2x2_ASAP7_75t_L
+# The ECO stage may size a clamp up (AND2x6, run r21), so any drive of AND2 counts.
+set clamp_cell {AND2x*_ASAP7_75t_*}
 set expected_clamps 1760
 set clamp_reach_um 5.0
 
@@ -177,7 +178,7 @@ foreach name $slice_names {
       continue
     }
     set clamp [[lindex $sinks 0] getInst]
-    if {[[$clamp getMaster] getName] ne $clamp_cell} {
+    if {![string match $clamp_cell [[$clamp getMaster] getName]]} {
       fail "$pin drives [$clamp getName], a [[$clamp getMaster] getName], instead of a clamp"
       continue
     }
