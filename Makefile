@@ -35,6 +35,7 @@ include scripts/checks.mk
 include tools/checks.mk
 -include tools/sim.mk
 -include models/model.mk
+include scripts/handoff/handoff.mk
 
 # TARGETS
 .PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-place-slice ci-place-top \
