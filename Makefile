@@ -36,6 +36,7 @@ include tools/checks.mk
 -include tools/sim.mk
 -include models/model.mk
 include scripts/handoff/handoff.mk
+include scripts/picture.mk
 
 # TARGETS
 .PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-place-slice ci-place-top \
