@@ -41,7 +41,7 @@ include scripts/picture.mk
 # TARGETS
 .PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-place-slice ci-place-top \
   ci-flow ci-equivalence ci-early-slice ci-early-top check-clamps check-floorplan pictures clean signoff signoff-slice \
-  signoff-top
+  signoff-top release release-slice release-top
 
 all: top
 
@@ -141,6 +141,24 @@ signoff-slice: $(SLICE_HANDOFF)
 
 signoff-top: top
 	$(call signoff_level,signoff/rfc_top.toml,rfc_top,$(SIGNOFF_TOP_THREADS))
+
+# RELEASE
+# Sign-off, then the sign-off command's release bars on each level and the hand-off views. The
+# release runs keep folders of their own, since a run empties its folder first.
+RELEASE_STEPS := \
+  signoff@$(CORES) \
+  release-slice@$(SIGNOFF_SLICE_THREADS)::signoff \
+  release-top@$(SIGNOFF_TOP_THREADS)::signoff \
+  handoff@$(HANDOFF_THREADS)::signoff
+
+release:
+	STEPS_NAME=release STEP_CORES=$(CORES) STEP_LOG_DIR=$(BUILD)/steps/release scripts/run_steps.sh $(RELEASE_STEPS)
+
+release-slice:
+	signoff run signoff/rfc_slice.toml --release -j $(SIGNOFF_SLICE_THREADS) --out $(BUILD)/signoff-release/rfc_slice
+
+release-top:
+	signoff run signoff/rfc_top.toml --release -j $(SIGNOFF_TOP_THREADS) --out $(BUILD)/signoff-release/rfc_top
 
 # CHECKS AND PICTURES
 BLOCK ?= rfc_slice
