@@ -29,7 +29,7 @@ and SLVT libraries and the keep-registers policy. The slice was synthesized twic
      - about 6,700 standard cells
      - met 1.0 ns
 
-``LANES`` 16 lies 1% above the planned 24,000 cells a slice and ``LANES`` 8 lies 5.5% below it, so we keep 16
+``LANES`` 16 lies 1% above the planned 24,000 cells a slice and ``LANES`` 8 lies 5.5% below it, so the design keeps 16
 lanes. At 8 lanes the packer would also lose half its rate.
 
 The top holds far more than the 16,000 cells of the first estimate. Its registers alone are 14,051, because

@@ -5,7 +5,7 @@ After run r04 the sign-off size check failed at the top::
 
     fail cells: 48542 cells (at most 48000), buffers and ties aside; 32000 planned
 
-The bitmap rows, line slots, landing and transit stages and port registers are specified, so we looked for
+The bitmap rows, line slots, landing and transit stages and port registers are specified, so the search was for
 logic that served nothing. Each slice's line state held its own 37-bit header address and 34-bit line
 address with an incrementer, which synthesis cannot share across eight slices. Each slice now keeps only its
 frame set, tile index, tracking entry and line number, and the merge forms the address of the selected write

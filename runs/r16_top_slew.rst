@@ -8,7 +8,7 @@ command in full on the result (run r18). The slice is run r13's, unchanged.
 Where the slew came from
 ------------------------
 
-We read every net behind a pin over the limit on run r14's final layout with its extracted SS
+Every net behind a pin over the limit on run r14's final layout was read with its extracted SS
 parasitics (236 nets). They fall into four groups:
 
 * flops' QN pins (SDFHx1) driving 50 to 85 um of wire with 12 to 20 fF, mostly in the write

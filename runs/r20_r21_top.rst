@@ -33,7 +33,7 @@ and ``checks`` fails on flat timing, the clock spread and IR, as in run r18.
 Where run r18's slew came from
 ------------------------------
 
-We read the 35 pins over the limit in run r18 on its final layout and extracted SS parasitics:
+The 35 pins over the limit in run r18 were read on its final layout with extracted SS parasitics:
 
 * six ``scan_out`` clamps, each of which the ECO stage had moved to its slice pin while the held
   buffer behind it stayed up to 95 um away (214 ps at ``scan_out_18_clamp21749/A``);

@@ -9,7 +9,7 @@ adopted, and the check stays open.
 Where the spread came from
 --------------------------
 
-We listed every port register of run r21 with its arrival at SS (sign-off parasitics) and the
+Every port register of run r21 was listed with its arrival at SS (sign-off parasitics) and the
 leaf buffer that clocks it. Most lie between 540 and 570 ps. Above that stand six registers of
 ``u_track`` and the write merge's headers at 577.4 ps, on ``clkbuf_leaf_262_clk``, a BUFx4 that
 takes 35.5 ps behind a BUFx4 parent that takes 37.5 ps, and one ``select`` register at 572.9 ps.

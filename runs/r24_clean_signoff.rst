@@ -71,8 +71,8 @@ Each later step asked for the top again and stopped at the same place.
 What it shows
 -------------
 
-The tree builder's result depends on the M9 straps, although no clock wire may use M9. We did
-not find through which of its inputs. The top's closure rests on run r14's tree and route, so
+The tree builder's result depends on the M9 straps, although no clock wire may use M9. Which of
+its inputs carries the dependence was not found. The top's closure rests on run r14's tree and route, so
 M9 goes back to run r21's 10 um sets. The checkerboard of bumps changes only the power
 sources, which no later stage of the flow reads, so with it the flow should build run r21's
 layout again. Run r26 judges that layout with the checkerboard's sources. No clean build has

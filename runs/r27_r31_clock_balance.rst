@@ -10,7 +10,7 @@ from the committed files at 12 threads (run r26).
 Where the imbalance came from
 -----------------------------
 
-We measured the mean clock arrival, midway between early and late, of every register of both
+The mean clock arrival, midway between early and late, was measured at every register of both
 levels in the flat netlist with both levels' sign-off parasitics (``make check-flat-timing`` now
 prints it):
 
