@@ -80,15 +80,20 @@ def main():
         # SIGN-OFF FIGURES
         rows.append(("sign-off", "VDD", need(top, "VDD", "the top")))
         rows.append(("sign-off", "VDD_SW", need(top, "VDD_SW", "the top") + need(slice_on_top, "VDD_SW", "the slice")))
+        # VSS returns the current of both supplies, and the slices' VSS pins hang on the top's grid.
+        rows.append(("sign-off", "VSS", need(top, "VSS", "the top") + need(slice_on_top, "VSS", "the slice")))
 
         # BOTH STATES OF THE DOMAIN
         # With VDD_SW off the slices draw nothing, so only the top's own figure counts there.
         for entry in arguments.mode:
             mode, _, table = entry.partition("=")
             drops = mode_drops(table)
-            inside = need(slice_on_top, "VDD_SW", "the slice") if mode != "func_off" else 0.0
+            slices_on = mode != "func_off"
+            inside = need(slice_on_top, "VDD_SW", "the slice") if slices_on else 0.0
+            inside_vss = need(slice_on_top, "VSS", "the slice") if slices_on else 0.0
             rows.append((mode, "VDD", need(drops, "VDD", table)))
             rows.append((mode, "VDD_SW", need(drops, "VDD_SW", table) + inside))
+            rows.append((mode, "VSS", need(drops, "VSS", table) + inside_vss))
     except Missing as error:
         print(f"FAIL check_ir: {error}")
         return 1

@@ -40,7 +40,7 @@ define session
 endef
 
 .PHONY: checks check-clocks check-vt check-floorplans check-ir check-sram-markers check-power-sources \
-  check-faults power-sources fault-clocks fault-vt fault-floorplan fault-ir fault-sram-markers fault-power-sources
+  check-faults power-sources fault-clocks fault-vt fault-floorplan fault-ir fault-ir-vss fault-sram-markers fault-power-sources
 
 # Every check runs, whatever an earlier one gave. The sessions of one check run side by side, at
 # most CHECK_SESSIONS at once.
@@ -155,7 +155,7 @@ define expect_failure
 	else echo "FAIL fault $(1): the check failed for another reason"; tail -n 5 $(FAULTS_DIR)/$(1).log; exit 1; fi
 endef
 
-check-faults: fault-flat-timing fault-clock-balance fault-clocks fault-vt fault-floorplan fault-ir fault-sram-markers \
+check-faults: fault-flat-timing fault-clock-balance fault-clocks fault-vt fault-floorplan fault-ir fault-ir-vss fault-sram-markers \
   fault-power-sources
 
 # A clock-path slew limit below any real clock slew.
@@ -189,6 +189,16 @@ fault-ir:
 	sed -E 's/("text": ")[-+0-9.eE]+ %/\19.0 %/' $(SIGNOFF_TOP)/report.json > $(FAULTS_DIR)/top_report_raised.json
 	$(call expect_failure,ir,sign-off VDD 11\.25%,python3 scripts/check_ir.py \
 	  --top-report $(FAULTS_DIR)/top_report_raised.json --slice-report $(SIGNOFF_SLICE)/report.json)
+
+# The top's sign-off report with the VSS drop alone raised to 2.5%, which passes the top's own
+# share of 3% but not the two levels' sum at 1.25 times the power.
+fault-ir-vss:
+	@mkdir -p $(FAULTS_DIR)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  [item.update(text="2.5 % raised") for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VSS"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_TOP)/report.json $(FAULTS_DIR)/top_report_vss.json
+	$(call expect_failure,ir_vss,sign-off VSS 3\.[0-9]+%,python3 scripts/check_ir.py \
+	  --top-report $(FAULTS_DIR)/top_report_vss.json --slice-report $(SIGNOFF_SLICE)/report.json)
 
 # The top's markers with the first M4.W.3 marker moved 0.2 um north, between two pins.
 fault-sram-markers:
