@@ -6,6 +6,9 @@ import sys
 
 LIMIT_PCT = 3.0
 POWER_SCALE = 1.25
+# The project's own analysis must read the sign-off command's func_on drop within this share on
+# every rail before its func_off figure stands.
+AGREEMENT_PCT = 10.0
 
 # The slice's own rails, as the top connects them.
 SLICE_RAILS = {"VDD": "VDD_SW", "VSS": "VSS"}
@@ -69,6 +72,7 @@ def main():
     arguments = parser.parse_args()
 
     rows = []
+    agreements = []
     try:
         top, top_power = signoff_drops(arguments.top_report)
         slice_, slice_power = signoff_drops(arguments.slice_report)
@@ -94,12 +98,25 @@ def main():
             rows.append((mode, "VDD", need(drops, "VDD", table)))
             rows.append((mode, "VDD_SW", need(drops, "VDD_SW", table) + inside))
             rows.append((mode, "VSS", need(drops, "VSS", table) + inside_vss))
+            if mode == "func_on":
+                for net in ("VDD", "VDD_SW", "VSS"):
+                    own, reference = need(drops, net, table), need(top, net, "the top")
+                    agreements.append((net, own, reference, 100.0 * (own - reference) / reference))
     except Missing as error:
         print(f"FAIL check_ir: {error}")
         return 1
 
     failed = False
     summary = []
+    if any(entry.startswith("func_off=") for entry in arguments.mode) and not agreements:
+        print("FAIL check_ir: a func_off figure needs the func_on analysis to compare with sign-off")
+        return 1
+    for net, own, reference, difference in agreements:
+        off = abs(difference) > AGREEMENT_PCT
+        failed |= off
+        print(f"func_on   {net:7} own analysis {own:.3f}%, sign-off {reference:.3f}%, {difference:+.1f}%"
+              f" (within {AGREEMENT_PCT:.0f}%){'  DIFFERS' if off else ''}")
+        summary.append(f"func_on {net} own {difference:+.1f}% against sign-off")
     for source, net, measured in rows:
         scaled = POWER_SCALE * measured
         over = scaled > LIMIT_PCT

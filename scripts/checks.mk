@@ -40,7 +40,7 @@ define session
 endef
 
 .PHONY: checks check-clocks check-vt check-floorplans check-ir check-sram-markers check-power-sources \
-  check-faults power-sources fault-clocks fault-vt fault-floorplan fault-ir fault-ir-vss fault-sram-markers fault-power-sources
+  check-faults power-sources fault-clocks fault-vt fault-floorplan fault-ir fault-ir-vss fault-ir-agreement fault-sram-markers fault-power-sources
 
 # Every check runs, whatever an earlier one gave. The sessions of one check run side by side, at
 # most CHECK_SESSIONS at once.
@@ -155,7 +155,7 @@ define expect_failure
 	else echo "FAIL fault $(1): the check failed for another reason"; tail -n 5 $(FAULTS_DIR)/$(1).log; exit 1; fi
 endef
 
-check-faults: fault-flat-timing fault-clock-balance fault-clocks fault-vt fault-floorplan fault-ir fault-ir-vss fault-sram-markers \
+check-faults: fault-flat-timing fault-clock-balance fault-clocks fault-vt fault-floorplan fault-ir fault-ir-vss fault-ir-agreement fault-sram-markers \
   fault-power-sources
 
 # A clock-path slew limit below any real clock slew.
@@ -199,6 +199,16 @@ fault-ir-vss:
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_TOP)/report.json $(FAULTS_DIR)/top_report_vss.json
 	$(call expect_failure,ir_vss,sign-off VSS 3\.[0-9]+%,python3 scripts/check_ir.py \
 	  --top-report $(FAULTS_DIR)/top_report_vss.json --slice-report $(SIGNOFF_SLICE)/report.json)
+
+# The project's func_on analysis with its VDD drop raised by a fifth, off the sign-off figure by
+# more than the 10% that its func_off figure needs.
+fault-ir-agreement:
+	@mkdir -p $(FAULTS_DIR)
+	awk '$$2 == "VDD" { $$3 *= 1.2; $$4 *= 1.2 } { print }' $(CHECKS_DIR)/ir/ir_func_on.txt \
+	  > $(FAULTS_DIR)/ir_func_on_raised.txt
+	$(call expect_failure,ir_agreement,func_on VDD own \+[0-9.]+% against sign-off,python3 scripts/check_ir.py \
+	  --top-report $(SIGNOFF_TOP)/report.json --slice-report $(SIGNOFF_SLICE)/report.json \
+	  --mode func_on=$(FAULTS_DIR)/ir_func_on_raised.txt --mode func_off=$(CHECKS_DIR)/ir/ir_func_off.txt)
 
 # The top's markers with the first M4.W.3 marker moved 0.2 um north, between two pins.
 fault-sram-markers:

@@ -245,6 +245,9 @@ $(HANDOFF_DIR)/ir/func_on.txt: $(call handoff_stamp,$(foreach rail,$(HANDOFF_RAI
 
 $(HANDOFF_DIR)/ir/func_off.txt: $(call handoff_stamp,$(foreach rail,$(HANDOFF_RAILS),$(foreach file,log voltage.csv,\
     $(HANDOFF_OWN_IR)/ir_func_off_$(rail).$(file))) $(HANDOFF_SOURCES) flow/rfc_top/pdn.tcl $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF) $(HANDOFF_IR_SCRIPTS))
+	@# The own analysis stands only where check_ir found it within 10% of sign-off in func_on.
+	@test "$$(cat $(HANDOFF_OWN_IR)/judged.status 2>/dev/null)" = 0 || \
+	  { echo "FAIL func_off IR: check_ir has not passed on $(HANDOFF_OWN_IR) (make check-ir)"; exit 1; }
 	$(HANDOFF_RECORD) --output ir/func_off.txt $(foreach rail,$(HANDOFF_RAILS),--output ir/func_off.$(rail).png) -- \
 	  $(call handoff_ir_report,$(HANDOFF_SOURCES)) --state func_off --ir-dir $(HANDOFF_OWN_IR) --stem 'ir_func_off_{rail}' \
 	  --label "the project's own drop analysis (scripts/ir_modes.tcl) in $(HANDOFF_OWN_IR:$(CURDIR)/%=%)" --output-dir $(HANDOFF_DIR)/ir
