@@ -2,7 +2,7 @@
 # The router's timer reads both levels' final netlists and parasitics, one corner and one mode a
 # session. It takes half a minute where OpenSTA alone takes several.
 FLAT_MODES := func_on func_off shift
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typical fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
 
 $(CHECKS_DIR)/timing/%.status: FORCE
