@@ -14,16 +14,16 @@ idles, and every slice output is clamped in the top.
 What is seen at the ports and registers is specified in the Inhambane-RFC interface, and the
 structure and its margins in the Inhambane-RFC specification.
 
-The block is not signed off. The slice passes sign-off. The top ends SIGNOFF OPEN with DRC as
-the one open check of the sign-off command, and the project's own checks of the clock spread at
-the port registers and of flat timing still miss (section Sign-off figures). Every measured
-figure names the run that made it, and the sign-off figures are those of run r26, the latest
-full sign-off of the top.
+Release 1.0 is not signed off. The slice passes sign-off. The top ends SIGNOFF OPEN with DRC as
+the one open check of the sign-off command, because the command does not draw the SRAMs inside
+the slice (section SRAMs), and every project check passes (section Release figures). Every
+measured figure names the run that made it. The release figures are those of run r33, a clean
+checkout of commit cfbc55e built with ``make release THREADS=12``.
 
 Outline and orientation
 =======================
 
-The die is 584.496 x 245.160 um (143,295 um2, aspect 2.384, floorplan check of run r14), with
+The die is 584.496 x 245.160 um (143,295 um2, aspect 2.384, floorplan check of run r33), with
 its origin at the lower left corner and the core filling it (``flow/rfc_top/floorplan.tcl``).
 The long side faces north, where the codec cluster and the fabric sit. Every signal pin is on
 the north or the west edge, and the pin orders below hold for the block placed R0.
@@ -47,7 +47,7 @@ merge. Each slice is 134.352 x 95.040 um.
      - (12.096, 0), (158.112, 0), (304.128, 0), (450.144, 0)
 
 The channels are 11.664 um wide between the slices of a row and 11.880 um high between the
-rows (run r14). The top routes signals on M1 to M7 and the slices on M1 to M5. M8 and M9 carry
+rows (run r33). The top routes signals on M1 to M7 and the slices on M1 to M5. M8 and M9 carry
 VDD, VSS and VDD_SW over the whole die in 1.6 um straps, three to a 10 um set, and the block
 routes no signal on them.
 
@@ -83,7 +83,7 @@ Pins
 
 Along each span the pins are spread evenly and alternate between the two layers
 (``flow/pins/place_pins.tcl``). The two port lists have one line for each port, the neighbour's
-name (``rfc_enc_valid``, ``s_axi_awid[5:0]``) and then ours. Bus bits follow the order in which
+name (``rfc_enc_valid``, ``s_axi_awid[5:0]``) and then the block's. Bus bits follow the order in which
 the range is written, and the first line lies at the west end, so ``enc_tag[20]`` is west of
 ``enc_tag[0]``. The pin script stops on a line whose two names differ in width, on a name that is
 not a port of the block and on a port that has no place.
@@ -93,7 +93,10 @@ The west edge holds, from north to south, ``reg_clk``, ``reg_rst_n``, ``reg_req`
 ``reg_rdata[0]`` to ``reg_rdata[31]``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in[0]`` to ``scan_in[55]`` and ``scan_out[0]`` to ``scan_out[55]``.
 
-A hand-off step will write the pin order of each edge to ``build/handoff/pins/<edge>.csv``.
+``make handoff`` writes the pins of each edge from the final layout to
+``build/handoff/pins/<edge>.csv`` (port, direction, layer, position along the edge in um and
+order from the edge's start), and checks that each north-edge interface follows its
+neighbour's port list in ``flow/pins/`` in order.
 
 Every output comes straight from a register. Every input goes to a register, except
 ``axi_awready`` and ``axi_wready``, which drive the load enables of the AW and W output
@@ -139,7 +142,7 @@ VDD_SW.
 Every M9 strap set is centred on a bump column, so a VSS bump has one VSS strap under its pad
 and every other bump two straps of its rail. The power grid script writes four feed points 4 um
 apart on each such strap, 360 in all, and the sign-off configuration reads a committed copy
-(``signoff/rfc_top.sources.toml``), which matched the built file in run r26. The currents were
+(``signoff/rfc_top.sources.toml``), which matched the built file in runs r26 and r33. The currents were
 read at 0.7 V on run r21's layout, which run r26 signed off (run r22). They include the SRAM power
 estimate (section SRAMs).
 
@@ -190,8 +193,7 @@ instantiates, and no tool is to insert isolation for them.
   output, one enable source for each slice, 1,760 clamps, slice supplies on VDD_SW and VSS).
 
 The clamp simulation forces every slice output unknown on the final netlist in ``func_off``. In
-run r21, on the netlist that run r26 signed off, it read 7,558 output samples and found none
-unknown.
+run r33 it read 7,558 output samples and found none unknown.
 
 Power-up and power-down of VDD_SW
 =================================
@@ -364,36 +366,40 @@ The clock figures, each from the run named, are these:
      - Value
      - Run
    * - ``clk`` at the top's 1,534 port registers, functional modes, SS
-     - 539.7 to 577.6 ps
-     - r26
+     - 549.5 to 575.0 ps
+     - r33
    * - spread of the same at SS, TT and FF (at most 30 ps)
-     - 37.9, 33.3, 32.8 ps
-     - r26
-   * - ``clk``, mean late arrival over the top's 16,745 registers, SS
-     - 555.7 ps
-     - r26
-   * - ``clk``, mean late arrival over the slices' 57,072 registers, SS
-     - 544.6 ps
-     - r26
-   * - worst slew in the clock tree
-     - 63.9 ps
-     - r21
-   * - ``reg_clk`` tree (11 buffers), SS
-     - about 72 ps
-     - r09
+     - 25.5, 26.5, 29.8 ps
+     - r33
+   * - ``clk``, mean arrival (midway between early and late) over the top's 16,745 registers, SS
+       and FF
+     - 519.4 ps, 331.8 ps
+     - r33
+   * - ``clk``, the same over the slices' 57,072 registers, SS and FF
+     - 516.9 ps, 332.1 ps
+     - r33
+   * - worst slew in the clock tree, SS
+     - 63.4 ps
+     - r33
+   * - ``reg_clk`` at its 79 port registers, SS
+     - 81.2 to 82.4 ps
+     - r33
    * - ``reg_clk`` spread at its port registers
      - 1.1 ps
-     - r13
+     - r33
 
-Run r26 found the timing and clock figures of run r21, on the same layout. No run record since
-run r09 gives the insertion of ``reg_clk``, only its spread.
+The ECO stage sets this balance after the routed repair: it moves the buffers that drive an
+early slice ``clk`` pin alone to RVT, gives late port registers faster leaves and moves the
+leaves of early ones to RVT (``flow/rfc_top/clock_balance.tcl``). The clock figures come from
+``make checks`` on the sign-off parasitics.
 
 Every port budget counts from the mean arrival of its clock at the block's registers, not from
 the clock pin (``at_mean_arrival`` in ``constraints/rfc_top_ports.sdc``). The chip's tree must
 therefore bring ``clk`` to the neighbours' port registers at the mean arrival of the top's
-registers, about 556 ps after the block's ``clk`` pin at SS. The spread over our port registers
-is part of the sign-off timing of the ports, which passes. It stays 7.9 ps over the
-specification's 30 ps at SS and is an open item.
+registers, about 519 ps after the block's ``clk`` pin at SS (the sign-off command's mean arrival
+of ``clk``, run r33). The spread over the block's port registers is part of the sign-off timing
+of the ports, which passes, and it stays within the specification's 30 ps at every corner (25.5
+ps at SS, 26.5 ps at TT, 29.8 ps at FF, run r33).
 
 .. list-table::
    :header-rows: 1
@@ -526,33 +532,34 @@ the first global placement, each ends on a register with a reset, and no chain m
      - ``clk``
      - slice k chain i on ``scan_in[6k+i]``, ``scan_out[6k+i]``
      - 1,188 to 1,189
-     - r02
+     - r33
    * - 7 in the top
      - ``clk``
      - ``scan_in[54:48]``, ``scan_out[54:48]``
-     - up to 2,373
-     - r10
+     - 2,390 to 2,391
+     - r33
    * - 1 in the top
      - ``reg_clk``
      - ``scan_in[55]``, ``scan_out[55]``
      - 125
-     - r10
+     - r33
 
-The 56 chains hold 73,772 flip-flops (run r10). Shift runs at 10 ns on ``clk`` and ``reg_clk``
+The 56 chains hold 73,900 flip-flops (run r33). Shift runs at 10 ns on ``clk`` and ``reg_clk``
 with ``test_mode`` and ``scan_en`` at 1, so the longest chain loads in about 24 us. ``test_mode``
 opens the clamps and releases the slice reset, which lets the slice chains shift out through
 their clamps. ``scan_en`` selects the scan input of every flip-flop and the test enable of every
 clock gate (``ICGx1_ASAP7_75t_L``). The constraints have a shift mode and no capture mode. In
 function the chip holds ``test_mode`` and ``scan_en`` at 0.
 
-The gate-level shift simulation passed through every chain of the final netlists in run r21.
+The gate-level shift simulation passed through every chain of the final netlists in run r33
+(2,591 shift cycles, no failed bit).
 
 SRAMs
 =====
 
 Each slice holds four ``fakeram_256x64`` banks of the ASAP7 platform (single port, 256 words of
-64 bits, 16.72 x 42.00 um, 139 signal and clock pins on the west edge on M4), 32 in the block. We
-have their abstract only: the LEF, one typical Liberty that stands in at every corner (218 ps
+64 bits, 16.72 x 42.00 um, 139 signal and clock pins on the west edge on M4), 32 in the block. The
+project has their abstract only: the LEF, one typical Liberty that stands in at every corner (218 ps
 clock to output, 50 ps setup) and the simulation model ``sim/fakeram_256x64.v``. The GDS stream
 (``flow/lib/gds.py``) writes them as empty cells named ``fakeram_256x64``, in the slice GDS and
 in the top GDS that contains it. The chip team must merge the memory's own layout into the GDS
@@ -561,47 +568,78 @@ under that name.
 This is also why the top's DRC stays a listed open item of the sign-off (``signoff/pending``).
 The slice's M4-to-M5 supply vias over the SRAM pins leave M4 pads of 0.216 x 0.096 um. The slice's
 own run takes them as part of the SRAM pins and passes, but at the top the SRAMs are not drawn,
-and the pads are judged bare. In run r26 they gave 750 markers of rule M4.W.3 in 20 of the 295
-windows drawn, and ``make check-sram-markers`` found every marker on an SRAM pin. Once the SRAM
+and the pads are judged bare. In runs r26 and r33 they gave 750 markers of rule M4.W.3 in 20 of
+the 295 windows drawn, and ``make check-sram-markers`` found every marker on an SRAM pin. Once the SRAM
 layout is merged, the chip's DRC judges these pads together with the SRAM pins under them.
 
 Views
 =====
 
-``make top`` builds the top's GDS, merged with the slice GDS, its netlist and its parasitics at
-each corner. ``make views`` builds the slice's views, which the top's timing reads.
+``make handoff`` writes every view that integration reads to ``build/handoff/``, from the final
+layouts of both levels and the sign-off run, with ``build/handoff/MANIFEST``, which lists each
+file with its size, SHA-256 and the command that wrote it. Nothing generated is kept in the
+repository; ``make release THREADS=12`` rebuilds the views of release 1.0 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
    * - View
-     - File
-   * - top layout, netlist
-     - ``build/rfc_top/final.gds``, ``build/rfc_top/final.v``
-   * - top parasitics
-     - ``build/rfc_top/final.slow.spef``, ``final.typical.spef``, ``final.fast.spef``
-   * - slice abstract and timing
-     - ``build/rfc_slice/views/rfc_slice.lef``, ``rfc_slice.slow.lib``, ``rfc_slice.typical.lib``,
-       ``rfc_slice.fast.lib``
-   * - slice layout, netlist, parasitics
-     - ``build/rfc_slice/final.gds``, ``build/rfc_slice/views/rfc_slice.v``,
-       ``rfc_slice.<corner>.spef``
-   * - power intent
-     - ``upf/rfc_top.upf``
+     - Files in ``build/handoff/``
+   * - layout
+     - ``gds/rfc_top.gds`` (the top merged with the slice, cells kept as instances) and
+       ``gds/rfc_slice.gds``, streamed with the platform's layer map; the SRAMs are empty cells
+       named ``fakeram_256x64`` (section SRAMs)
+   * - abstracts
+     - ``lef/rfc_slice.lef`` (as the top reads it) and ``lef/rfc_top.lef`` (outline, pins on their
+       edges and layers, obstructions on M1 to M7, supply pins on M8 and M9 under the bumps)
+   * - timing models
+     - ``lib/rfc_slice.<corner>.lib`` and ``lib/rfc_top.<corner>.lib`` for SS, TT and FF, each
+       written in a session of its own in ``func_on`` from an SDC without ``set_driving_cell``;
+       ``lib/port_comparison.txt`` times the top's ports with its model against the extracted
+       layout
+   * - netlists
+     - ``netlist/rfc_top.v``, ``netlist/rfc_slice.v``, and the power-aware ``netlist/*.pg.v`` with
+       every cell's supply pins connected as the UPF says
+   * - parasitics
+     - ``spef/rfc_top.<corner>.spef`` and ``spef/rfc_slice.<corner>.spef``; the platform has one
+       set of extraction rules, so the corners' files hold the same values
    * - constraints
-     - ``constraints/rfc_top_func_on.sdc``, ``rfc_top_func_off.sdc``, ``rfc_top_shift.sdc`` and
-       the files they source
-   * - pin orders
-     - ``flow/pins/codec_cluster.ports``, ``flow/pins/fabric.ports``, and
-       ``build/handoff/pins/<edge>.csv`` from the hand-off step
+     - ``sdc/rfc_top.<mode>.<corner>.sdc`` for ``func_on``, ``func_off`` and ``shift``, and
+       ``sdc/rfc_slice.<mode>.<corner>.sdc`` for ``func`` and ``shift``, as sign-off read them
+   * - power intent
+     - ``upf/rfc_top.upf`` and ``upf/check.txt``: every slice supply pin on VDD_SW, every top cell
+       and clamp on VDD, every clamp enabled from its always-on register
+   * - pins
+     - ``pins/north.csv``, ``west.csv``, ``east.csv``, ``south.csv`` and ``pins/check.txt``
+   * - timing reports
+     - ``timing/rfc_top.summary.txt`` and the ten worst endpoints of ``func_on`` and ``func_off``,
+       setup and hold at SS, TT and FF, from the sign-off run, with the full paths of the first five
+       (the sign-off reports hold five paths a path group)
+   * - IR reports
+     - ``ir/func_on.txt`` (sign-off's analysis) and ``ir/func_off.txt`` (the project's analysis,
+       written only once it agrees with sign-off in ``func_on`` within 10%), a voltage map of each
+       rail in each state, and ``ir/func_on.bumps.tsv``
+   * - bumps
+     - ``bumps/rfc_top.bumps.tsv`` and ``bumps/rfc_top.bumps.txt``: each bump's rail, place and
+       current at the workload
 
-Sign-off figures
-================
+The top's timing model gives each output one clock-to-output delay, the latest of its bits.
+Against the extracted layout it is therefore up to 45.1 ps pessimistic in setup and up to 72.8 ps
+optimistic in hold at the AXI outputs at SS, 60.3 ps at the status outputs, and exact at every
+input (``lib/port_comparison.txt``, run r33). Time the hold of the neighbours' input registers
+with the netlist and SPEF, or take the spread off the model's hold slack.
 
-Run r26 ran the sign-off command in full on the top of run r21's layout with the bump plan of
-commit d11727e (``runs/r26_top_signoff.rst``). The slice is run r13's layout, which passed
-sign-off again in run r24 (SIGNOFF PASS, 29 checks).
+The constraints themselves are ``constraints/rfc_top_func_on.sdc``, ``rfc_top_func_off.sdc``,
+``rfc_top_shift.sdc`` and the files they source, and the pin orders of the north edge come from
+``flow/pins/codec_cluster.ports`` and ``flow/pins/fabric.ports``.
+
+Release figures
+===============
+
+Run r33 is ``make release THREADS=12`` on a clean checkout of commit cfbc55e
+(``runs/release_1_0.rst``): both levels from RTL to GDS, both sign-offs, the project's checks, the
+gate-level runs, the sign-off command's release runs and the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -609,66 +647,65 @@ sign-off again in run r24 (SIGNOFF PASS, 29 checks).
 
    * - Figure
      - Limit
-     - Run r26
+     - Run r33
+   * - sign-off of the slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - sign-off of the top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 28 checks passed, DRC open
+     - SIGNOFF OPEN, 28 checks passed, DRC open as a ``tool:`` row
    * - setup, ``func_on`` and ``func_off``
      - 0 or more
-     - +15.3 ps (SS)
+     - +11.3 ps (SS)
    * - hold, every mode
      - 0 or more
-     - +5.1 ps (FF)
+     - +4.5 ps (FF)
    * - setup, ``shift``
      - 0 or more
      - +747.7 ps (SS)
+   * - flat timing of both levels, every mode
+     - 0 or more
+     - setup +5.8 ps (SS), hold +4.5 ps (FF)
    * - slew
      - 160 ps
-     - no pin over at any corner
+     - no pin over at any corner, worst 143.7 ps (SS)
    * - static drop at the workload, fed at the bumps
      - 2.1% (the top's share)
      - VDD 1.55%, VDD_SW 1.23%, VSS 1.83%
    * - drop of both levels at 1.25 times the workload
      - 3%
-     - VDD 1.93%, VDD_SW 1.72%
-   * - drop in ``func_off`` at the workload (project's analysis)
-     - 3% at 1.25 times, with the slice's share
-     - VDD 0.57%, VSS 0.81%, pass
+     - VDD 1.93%, VDD_SW 1.72%, VSS 2.46%
+   * - drop in ``func_off`` at 1.25 times the workload (project's analysis)
+     - 3%
+     - VDD 0.72%, VSS 1.01%
    * - DRC
      - no class beyond a stock block's
      - 750 M4.W.3 markers, all on SRAM pins
-   * - clock spread at the port registers
+   * - clock spread at the port registers, SS, TT, FF
      - 30 ps
-     - 37.9 ps (SS), open
-   * - flat timing of both levels
-     - 0 or more
-     - -11.3 ps at eight ``axi_wdata`` outputs (SS), open
+     - 25.5, 26.5, 29.8 ps
    * - SLVT share
      - 35%
      - top 13.3%, slice 1.9%, chip 5.1%
    * - die area
      - 143,300 um2
      - 143,295 um2
-   * - power at the workload
+   * - power at the workload (TT)
      - none
-     - 194.3 mW
+     - 194.4 mW
    * - throughput of the bench workload
      - 32 samples a cycle
      - 32.0
    * - slice, setup and hold
      - 0 or more
-     - +35.8 ps (SS), +11.1 ps (FF), run r13
+     - +35.8 ps (SS), +11.1 ps (FF)
    * - slice, static drop
      - 0.3%
-     - 0.141%, run r13
+     - 0.141%
 
-The flat timing misses because in the flat netlist the port budgets take their reference from a
-slice register whose clock arrives at 472.8 ps, where the sign-off command takes a top register
-and every output passes. ``make signoff`` has not yet passed from a clean clone. Run r24, a
-clean clone, passed the slice and stopped in the top's ECO stage, and run r26's layout was built
-on that clone moved on to commit d11727e. The gate-level runs and the planted faults of the
-project's checks were not run again in run r26, because its netlists are run r21's, on which they
-passed.
+The top's setup slack is 4.0 ps below, and its hold slack 0.6 ps below, those of the earlier
+closure of the same routed layout (run r21), because the ECO stage's clock balance moves came
+after the routed repair. Both pass.
 
 These figures rest on estimates:
 
