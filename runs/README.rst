@@ -88,6 +88,25 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r33
+     - ``make release THREADS=12`` on a clean clone of commit cfbc55e: both levels from RTL, both
+       sign-offs (slice PASS, top OPEN on the DRC ``tool:`` row), own checks, gate-level runs, release
+       runs, hand-off views (``release_1_0.rst``)
+     - +11.3 (sign-off, SS); flat +5.8
+     - 0
+     - +4.5 (FF)
+     - as run r14
+     - 0 (router); 750 M4.W.3 at the top, all on SRAM pins
+     - 584.5 x 245.2 um
+   * - r32
+     - ``make signoff THREADS=12`` on a clean clone of commit d333c1d; cut off when the machine was
+       replaced, results lost
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 584.5 x 245.2 um
    * - r31
      - top: run r21's route, ECO stage with the clock moves after the repair and a last setup pass
      - +9.7 (flow, extracted); flat +8.9
@@ -240,6 +259,7 @@ the stage says otherwise.
 
 The layout pictures are ``rfc_slice_place.png`` (run r02), ``rfc_top_place.png`` (run r04, slices and strip
 only, since the picture is too coarse to draw the top's cells), the routed layouts ``rfc_slice_final.png``
-(run r13) and ``rfc_top_final.png`` (runs r21 and r26, the same layout), and ``rfc_top_congestion.png``, the gcell edges that global
+(run r13) and ``rfc_top_final.png`` (runs r21 and r26, the same layout), ``rfc_top_release.png``
+(run r33, the release layout, with its bumps by rail; ``scripts/top_picture.py``), and ``rfc_top_congestion.png``, the gcell edges that global
 routing left over their adjusted capacity in run r14 (``scripts/congestion_picture.py``).
 ``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.
