@@ -172,13 +172,25 @@ Figures against the README of commit cfbc55e, whose figures came from runs r13, 
      - 143,295 um2 (r26)
      - 143,295 um2
 
-The top's setup is 4.0 ps and its hold 0.6 ps below run r21's. The routed layout under the ECO
-stage is run r21's, and the stage's clock moves after the repair spent the difference: the RVT
-leaves of the early port registers and the slower slice-pin buffers. The worst setup path is
-now inside the strip (``u_track.release_valid`` to ``g_context[1].u_bitmap.retiring_left[16]``)
-and the worst hold a scan input at FF (``u_merge.g_w_quarter[1].data[26]`` to
-``g_w_quarter[0].data[23]/SI``). This misses the closure's bar of keeping run r21's slack and
-is listed open in the README.
+The top's setup is 4.0 ps and its hold 0.6 ps below run r21's, on run r21's routed layout under
+the ECO stage. This misses the closure's bar of keeping run r21's slack and is listed open in
+the README. The two worst paths were read in the sign-off reports:
+
+* Hold, FF, +4.5 ps: ``u_merge.g_w_quarter[1].data[26]`` to the scan input of
+  ``u_merge.g_w_quarter[0].data[23]``. Its launch leaf ``clkbuf_leaf_3__018692_`` is one that the
+  clock balance made faster (BUFx8 to BUFx12f) to bring the late write-merge registers in. The
+  move kept 8 ps of hold room in the ECO session's own timing, which reads 4.5 ps in sign-off.
+* Setup, SS, +11.3 ps: ``u_track.release_valid`` to ``g_context[1].u_bitmap.retiring_left[16]``.
+  The launch clock arrives at 554.7 ps (an RVT leaf from the tree builder, not moved by the
+  ECO stage) and the capture clock at 469.6 ps, so 85 ps of skew stand against the path, which
+  crosses the strip on six BUFx6f stages of about 45 ps each. The last setup pass swaps only
+  buffers of at most 4x drive and stops at 10 ps of slack (10.1 ps after it in the flow's
+  extraction), so it left this path alone.
+
+Recovering run r21's slack needs more hold room for a faster leaf (about 12 ps in the ECO
+session, for 8 ps in sign-off) and a setup pass that reaches 16 ps and the stronger buffers of
+long strip nets. Either moves the port-register spread, which has 0.24 ps of margin at FF, and
+the layout would then need a new release build; neither was tried.
 
 The project's checks
 --------------------
