@@ -431,7 +431,10 @@ the buffers that drive an early slice pin alone from LVT to RVT, gives the
 leaves of late port registers faster buffers, and moves the leaves of early
 port registers to RVT. Each leaf moves only where the paths through its
 registers keep their setup and hold margin (``flow/rfc_top/clock_balance.tcl``,
-``runs/r27_r31_clock_balance.rst``).
+``runs/r27_r31_clock_balance.rst``). On the release layout the port registers
+then spread over 25.5 ps at SS, 26.5 ps at TT and 29.8 ps at FF, and the mean
+arrivals of the two levels' registers lie 2.5 ps apart at SS and 0.3 ps at FF
+(run r33, ``runs/release_1_0.rst``).
 
 The insertion delay at the top's registers is about 560 ps at SS. It is set by
 the slices: their own tree takes about 190 ps from the clock pin (the view's
