@@ -88,6 +88,15 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r34
+     - top: ECO stage only on run r33's route, 12 ps of hold room for a faster leaf and a last setup
+       pass to 16 ps on buffers up to 6x (not adopted, ``r34_slack_trial.rst``)
+     - +8.5 (sign-off, SS)
+     - 0
+     - +5.2 (FF)
+     - as run r14
+     - 0 (router)
+     - 584.5 x 245.2 um
    * - r33
      - ``make release THREADS=12`` on a clean clone of commit cfbc55e: both levels from RTL, both
        sign-offs (slice PASS, top OPEN on the DRC ``tool:`` row), own checks, gate-level runs, release

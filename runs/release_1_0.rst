@@ -190,7 +190,9 @@ the README. The two worst paths were read in the sign-off reports:
 Recovering run r21's slack needs more hold room for a faster leaf (about 12 ps in the ECO
 session, for 8 ps in sign-off) and a setup pass that reaches 16 ps and the stronger buffers of
 long strip nets. Either moves the port-register spread, which has 0.24 ps of margin at FF, and
-the layout would then need a new release build; neither was tried.
+the layout would then need a new release build. Run r34 tried both on a scratch clone: the hold
+came back to +5.2 ps, but the setup fell to +8.5 ps, so neither was adopted
+(``runs/r34_slack_trial.rst``).
 
 The project's checks
 --------------------
