@@ -38,7 +38,7 @@ sit behind a BUFx4 leaf that drives their pin alone, two behind a BUFx12f leaf u
 
 The flat check takes the port reference from the register nearest the mean of all 73,817, which
 lies 9.3 ps ahead of the mean of the top's own registers, where the top's sign-off takes it. At
-``axi_wdata[474]`` the laypnr timer gives -2.1 ps on the top alone with the sign-off parasitics
+``axi_wdata[474]`` the router's timer gives -2.1 ps on the top alone with the sign-off parasitics
 and -11.3 ps in the flat netlist. OpenSTA, which the sign-off command runs, gives +54.1 ps on the
 same top: it takes the reference pin's late arrival into the required time, where the flat check
 takes its early arrival with the common-path credit.
