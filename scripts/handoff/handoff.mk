@@ -219,10 +219,31 @@ HANDOFF_TIMING := $(HANDOFF_DIR)/timing/rfc_top.summary.txt $(foreach mode,$(HAN
 HANDOFF_TIMING_INPUTS := $(HANDOFF_SIGNOFF_TOP)/report.json $(foreach mode,$(HANDOFF_TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(foreach file,sta.tsv setup.rpt hold.rpt,$(HANDOFF_SIGNOFF_TOP)/timing/$(mode)/$(corner)/$(file))))
 
-$(HANDOFF_DIR)/timing/rfc_top.summary.txt: $(call handoff_stamp,$(HANDOFF_TIMING_INPUTS) $(HANDOFF_SCRIPTS)/timing_report.py)
+# The sign-off reports hold five paths of each path group, so the full paths of the ten worst
+# endpoints of each group are timed again on the sign-off run's layout, parasitics and effective
+# constraints, one mode and corner a session; the report script holds each to sign-off's slack.
+HANDOFF_PATHS := $(foreach mode,$(HANDOFF_TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MAKE)/paths/$(mode).$(corner).setup.rpt))
+
+# $(1) mode, $(2) corner
+define handoff_paths_rule
+$(HANDOFF_MAKE)/paths/$(1).$(2).setup.rpt: $(call handoff_stamp,$(HANDOFF_SIGNOFF_TOP)/layout/final.odb $(HANDOFF_SIGNOFF_TOP)/parasitics/$(2).spef \
+    $(HANDOFF_SIGNOFF_TOP)/timing/$(1)/$(2)/effective.sdc $(SLICE_DIR)/views/rfc_slice.$(call handoff_flow_corner,$(2)).lib flow/lib/setup.tcl \
+    $(HANDOFF_SCRIPTS)/worst_paths.tcl)
+	@mkdir -p $$(dir $$@)
+	$$(HANDOFF_RECORD) --output .make/paths/$(1).$(2).setup.rpt --output .make/paths/$(1).$(2).hold.rpt \
+	  --log .make/logs/paths_$(1)_$(2).log -- env FLOW_DIR=$(CURDIR)/flow THREADS=$(HANDOFF_THREADS) \
+	  CORNER=$(call handoff_flow_corner,$(2)) COUNT=10 LAYOUT=$(HANDOFF_SIGNOFF_TOP)/layout/final.odb \
+	  SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(2).spef MODE_SDC=$(HANDOFF_SIGNOFF_TOP)/timing/$(1)/$(2)/effective.sdc \
+	  SLICE_LIB=$(SLICE_DIR)/views/rfc_slice.$(call handoff_flow_corner,$(2)).lib OUTPUT_PREFIX=$(HANDOFF_MAKE)/paths/$(1).$(2) \
+	  openroad -exit -no_splash $(HANDOFF_SCRIPTS)/worst_paths.tcl
+endef
+
+$(foreach mode,$(HANDOFF_TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_paths_rule,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/timing/rfc_top.summary.txt: $(HANDOFF_PATHS) $(call handoff_stamp,$(HANDOFF_TIMING_INPUTS) $(HANDOFF_SCRIPTS)/timing_report.py)
 	$(HANDOFF_RECORD) $(patsubst $(HANDOFF_DIR)/%,--output %,$(HANDOFF_TIMING)) -- $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/timing_report.py \
 	  --signoff-dir $(HANDOFF_SIGNOFF_TOP) --design rfc_top --modes $(HANDOFF_TIMING_MODES) --corners $(HANDOFF_CORNERS) \
-	  --output-dir $(HANDOFF_DIR)/timing
+	  --paths-dir $(HANDOFF_MAKE)/paths --output-dir $(HANDOFF_DIR)/timing
 
 $(filter-out %/rfc_top.summary.txt,$(HANDOFF_TIMING)): $(HANDOFF_DIR)/timing/rfc_top.summary.txt ;
 
@@ -272,16 +293,18 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(call handoff_stamp,$(HANDOFF_SCRIPTS
 	  --files $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) \
 	  --signoff rfc_top=$(HANDOFF_SIGNOFF_TOP) --signoff rfc_slice=$(HANDOFF_SIGNOFF_SLICE) \
 	  --note "SDC: the sign-off command's effective.sdc of each mode and corner (timing/MODE/CORNER/effective.sdc), as it read constraints/." \
+	  --note "SDC units: ns and fF, where the platform's Liberty is in ps: set_cmd_units -time ns -capacitance fF before reading them." \
 	  --note "Netlists and SPEF: the sign-off command's, written from the final layouts; the power-aware netlists from its layout database." \
 	  --note "Liberty of rfc_top: the final layout's model in func_on, each corner in a session of its own; rfc_slice's as the flow wrote it." \
 	  --note "SPEF: the sign-off command extracts each level once with the platform's one set of rules, so its three corners' files are equal." \
 	  --note "LEF of rfc_top: the router's abstract, with the supply pins cut from the M8 and M9 straps under each rail's bumps."
 
 # The sessions run one at a time, so the hand-off takes no more than its own threads under make -j.
-.NOTPARALLEL: handoff $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES) \
+.NOTPARALLEL: handoff $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES) $(HANDOFF_PATHS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MAKE)/ports/layout.$(corner).tsv $(HANDOFF_MAKE)/ports/model.$(corner).tsv)
 
-.PHONY: handoff handoff-faults fault-handoff-gds fault-handoff-lef fault-handoff-pins fault-handoff-supplies fault-handoff-bumps
+.PHONY: handoff handoff-faults fault-handoff-gds fault-handoff-lef fault-handoff-pins fault-handoff-supplies fault-handoff-bumps \
+  fault-handoff-paths
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 	@cat $(HANDOFF_DIR)/lib/port_comparison.txt
@@ -301,7 +324,18 @@ define handoff_fault
 	else echo "FAIL fault $(1): the check failed for another reason"; tail -n 5 $(HANDOFF_FAULTS)/$(1).log; exit 1; fi
 endef
 
-handoff-faults: fault-handoff-gds fault-handoff-lef fault-handoff-pins fault-handoff-supplies fault-handoff-bumps
+handoff-faults: fault-handoff-gds fault-handoff-lef fault-handoff-pins fault-handoff-supplies fault-handoff-bumps \
+  fault-handoff-paths
+
+# The worst setup paths of func_on at SS with every slack 1 ps higher than sign-off's.
+fault-handoff-paths: $(HANDOFF_PATHS)
+	@mkdir -p $(HANDOFF_FAULTS)/paths $(HANDOFF_FAULTS)/timing
+	cp $(HANDOFF_MAKE)/paths/*.rpt $(HANDOFF_FAULTS)/paths/
+	awk '/slack \((MET|VIOLATED)\)/ { $$1 = sprintf("%.5f", $$1 + 0.001) } { print }' $(HANDOFF_MAKE)/paths/func_on.SS.setup.rpt \
+	  > $(HANDOFF_FAULTS)/paths/func_on.SS.setup.rpt
+	$(call handoff_fault,paths,has no path at sign-off's slack,$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/timing_report.py \
+	  --signoff-dir $(HANDOFF_SIGNOFF_TOP) --design rfc_top --modes $(HANDOFF_TIMING_MODES) --corners $(HANDOFF_CORNERS) \
+	  --paths-dir $(HANDOFF_FAULTS)/paths --output-dir $(HANDOFF_FAULTS)/timing)
 
 # The slice's GDS given as the top's.
 fault-handoff-gds: $(HANDOFF_DIR)/gds/rfc_slice.gds

@@ -14,6 +14,8 @@ def parse_arguments():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--paths-dir", help="reports MODE.CORNER.CHECK.rpt of the worst paths timed again on the sign-off "
+                        "run's layout; every worst endpoint's full path must be found there at sign-off's slack")
     parser.add_argument("--output-dir", required=True)
     return parser.parse_args()
 
@@ -98,11 +100,22 @@ def main():
                     fail(f"{tsv}: worst {check} {rows[0][0]} ns, the report's {key} {figures[key]} ns")
 
                 # WORST PATHS
-                paths = report_paths(os.path.join(folder, f"{check}.rpt"))
                 worst = rows[:arguments.count]
+                if arguments.paths_dir:
+                    paths_file = os.path.join(arguments.paths_dir, f"{mode}.{corner}.{check}.rpt")
+                    paths_note = (f"full paths from {os.path.relpath(paths_file)}, timed again by scripts/handoff/worst_paths.tcl "
+                                  "on the sign-off run's layout, parasitics and effective constraints, each at sign-off's slack "
+                                  "within 0.06 ps.")
+                else:
+                    paths_file = os.path.join(folder, f"{check}.rpt")
+                    paths_note = f"full paths from {os.path.relpath(paths_file)}, which holds five paths of each path group."
+                paths = report_paths(paths_file)
+                if arguments.paths_dir:
+                    missing = [endpoint for value, kind, endpoint, start in worst if not matched(paths, endpoint, value)]
+                    if missing:
+                        fail(f"{paths_file} has no path at sign-off's slack to {', '.join(missing)}")
                 lines = [f"{arguments.design} {mode} {corner} {check}: the {len(worst)} worst of {len(rows)} endpoints, from {source}.",
-                         f"Slacks from {os.path.relpath(tsv)}; full paths from {os.path.relpath(os.path.join(folder, check + '.rpt'))}, "
-                         "which holds five paths of each path group.",
+                         f"Slacks from {os.path.relpath(tsv)}; {paths_note}",
                          ""]
                 lines += table([("rank", "slack (ps)", "check", "endpoint", "startpoint", "full path")] +
                                [(str(rank), f"{value * 1e3:+.1f}", kind, endpoint, start,
