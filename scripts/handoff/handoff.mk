@@ -331,7 +331,8 @@ handoff-faults: fault-handoff-gds fault-handoff-lef fault-handoff-pins fault-han
 fault-handoff-paths: $(HANDOFF_PATHS)
 	@mkdir -p $(HANDOFF_FAULTS)/paths $(HANDOFF_FAULTS)/timing
 	cp $(HANDOFF_MAKE)/paths/*.rpt $(HANDOFF_FAULTS)/paths/
-	awk '/slack \((MET|VIOLATED)\)/ { $$1 = sprintf("%.5f", $$1 + 0.001) } { print }' $(HANDOFF_MAKE)/paths/func_on.SS.setup.rpt \
+	awk '/slack \((MET|VIOLATED)\)/ { value = $$1 + 0.001; sub(/-?[0-9.]+/, sprintf("%.5f", value)) } { print }' \
+	  $(HANDOFF_MAKE)/paths/func_on.SS.setup.rpt \
 	  > $(HANDOFF_FAULTS)/paths/func_on.SS.setup.rpt
 	$(call handoff_fault,paths,has no path at sign-off's slack,$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/timing_report.py \
 	  --signoff-dir $(HANDOFF_SIGNOFF_TOP) --design rfc_top --modes $(HANDOFF_TIMING_MODES) --corners $(HANDOFF_CORNERS) \
