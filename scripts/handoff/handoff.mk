@@ -334,7 +334,7 @@ fault-handoff-paths: $(HANDOFF_PATHS)
 	awk '/slack \((MET|VIOLATED)\)/ { value = $$1 + 0.001; sub(/-?[0-9.]+/, sprintf("%.5f", value)) } { print }' \
 	  $(HANDOFF_MAKE)/paths/func_on.SS.setup.rpt \
 	  > $(HANDOFF_FAULTS)/paths/func_on.SS.setup.rpt
-	$(call handoff_fault,paths,has no path at sign-off's slack,$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/timing_report.py \
+	$(call handoff_fault,paths,has no path at sign.off.s slack,$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/timing_report.py \
 	  --signoff-dir $(HANDOFF_SIGNOFF_TOP) --design rfc_top --modes $(HANDOFF_TIMING_MODES) --corners $(HANDOFF_CORNERS) \
 	  --paths-dir $(HANDOFF_FAULTS)/paths --output-dir $(HANDOFF_FAULTS)/timing)
 
