@@ -606,7 +606,9 @@ repository; ``make release THREADS=12`` rebuilds the views of release 1.0 from a
        set of extraction rules, so the corners' files hold the same values
    * - constraints
      - ``sdc/rfc_top.<mode>.<corner>.sdc`` for ``func_on``, ``func_off`` and ``shift``, and
-       ``sdc/rfc_slice.<mode>.<corner>.sdc`` for ``func`` and ``shift``, as sign-off read them
+       ``sdc/rfc_slice.<mode>.<corner>.sdc`` for ``func`` and ``shift``, as sign-off read them, in ns
+       and fF (``set_cmd_units -time ns -capacitance fF`` before reading them, since the platform's
+       Liberty is in ps)
    * - power intent
      - ``upf/rfc_top.upf`` and ``upf/check.txt``: every slice supply pin on VDD_SW, every top cell
        and clamp on VDD, every clamp enabled from its always-on register
@@ -614,8 +616,8 @@ repository; ``make release THREADS=12`` rebuilds the views of release 1.0 from a
      - ``pins/north.csv``, ``west.csv``, ``east.csv``, ``south.csv`` and ``pins/check.txt``
    * - timing reports
      - ``timing/rfc_top.summary.txt`` and the ten worst endpoints of ``func_on`` and ``func_off``,
-       setup and hold at SS, TT and FF, from the sign-off run, with the full paths of the first five
-       (the sign-off reports hold five paths a path group)
+       setup and hold at SS, TT and FF, from the sign-off run, each with its full path, timed again
+       on the sign-off run's layout, parasitics and constraints at sign-off's slack
    * - IR reports
      - ``ir/func_on.txt`` (sign-off's analysis) and ``ir/func_off.txt`` (the project's analysis,
        written only once it agrees with sign-off in ``func_on`` within 10%), a voltage map of each
