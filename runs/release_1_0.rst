@@ -407,11 +407,13 @@ outputs from the model must take off that spread, or time with the netlist and S
 
 In run r33 the timing reports gave each mode and corner's worst ten endpoints with their
 slack, but the full path of only the first five, since the sign-off run's reports hold five
-paths a path group. At commit 53703fa, ``make handoff`` on the same build timed the ten worst
+paths a path group. At commit 6c5aed9, ``make handoff`` on the same build timed the ten worst
 endpoints of each path group again on the sign-off run's layout, parasitics and effective
 constraints (``scripts/handoff/worst_paths.tcl``, about 85 s a mode and corner), found every one
-of the ten worst at sign-off's slack within 0.06 ps, and wrote all ten full paths;
-``make handoff-faults`` passed with the new path fault. The manifest now names that commit. The ``func_on`` IR report gives every bump's current (VDD 6 bumps, 66.74 mA; VDD_SW 24,
+of the ten worst at sign-off's slack within 0.06 ps, and wrote all ten full paths; the manifest
+now names that commit. At commit 53703fa, which only mends the new fault's message,
+``make handoff`` found every view up to date and ``make handoff-faults`` passed with the new path
+fault. The ``func_on`` IR report gives every bump's current (VDD 6 bumps, 66.74 mA; VDD_SW 24,
 210.98 mA; VSS 30, 277.72 mA). The ``func_off`` report gives no bump current, since the
 project's analysis writes no branch currents. The SPEF of the three corners are equal, since
 the platform has one set of extraction rules.
