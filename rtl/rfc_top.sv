@@ -122,6 +122,7 @@ module rfc_top (
   logic [7:0]          pk_last;
   logic [7:0]          slice_err;
   logic [7:0]          slice_idle;
+  logic [7:0]          merge_holding;
   logic [7:0]          transit_err;
   logic [7:0][5:0]     slice_scan_out;
 
@@ -308,7 +309,7 @@ module rfc_top (
     .frame_start        (frame_start),
     .frame_start_parity (frame_start_parity),
     .armed              (armed),
-    .slice_idle         (slice_idle),
+    .slice_idle         (slice_idle & ~merge_holding),
     .slice_err          (transit_err),
     .frame_wait         (frame_wait),
     .frame_number       (router_frame),
@@ -447,6 +448,7 @@ module rfc_top (
     .pk_data       (pk_data),
     .pk_last       (pk_last),
     .pk_permit     (pk_permit),
+    .holding       (merge_holding),
     .active_base   (active_base),
     .active_header (active_header),
     .active_cols   (active_cols),

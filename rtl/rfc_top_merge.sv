@@ -19,6 +19,7 @@ module rfc_top_merge (
   input  logic [7:0][127:0]   pk_data,
   input  logic [7:0]          pk_last,
   output logic [7:0]          pk_permit,
+  output logic [7:0]          holding,            // a descriptor or a tile of the slice is held
 
   // FRAMES
   input  logic [3:0][39:6]    active_base,
@@ -119,6 +120,10 @@ module rfc_top_merge (
   logic [7:0]  start_y;
   logic [4:0]  start_col;
   logic [63:0] start_width;
+
+  // A slice counts as idle only while the merge holds nothing of it, so the power-down
+  // procedure waits for the AXI port to take every write of the slice.
+  assign holding = held_valid | busy;
 
   assign start_select = (free_valid && !start) ? pick(held_valid & ~busy & {8{slice_rst_n}}, start_last) : 8'd0;
   assign reserve = start_select != 8'd0;

@@ -34,11 +34,13 @@ module rfc_top_regport (
   logic        acknowledge_sync;
 
   // INPUT REGISTERS
+  // The request sampled at Ra+1, while reg_ack is high, belongs to the transfer just
+  // acknowledged, so it is never taken as a request, however soon the handshake ends.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       req_in <= 1'b0;
     end else begin
-      req_in <= reg_req;
+      req_in <= reg_req && !reg_ack;
     end
   end
 

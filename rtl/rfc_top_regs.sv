@@ -158,15 +158,15 @@ module rfc_top_regs (
   assign awqos = attributes[10:7];
 
   // ARM
-  // A software set on the edge of a frame start wins over the clear.
+  // A frame start clears its bit, and wins over a software set on the same edge.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
         armed[s] <= 1'b0;
-      end else if (write && access_addr == ARM && access_wdata[s]) begin
-        armed[s] <= 1'b1;
       end else if (frame_start[s / 2] && frame_start_parity[s / 2] == 1'(s % 2)) begin
         armed[s] <= 1'b0;
+      end else if (write && access_addr == ARM && access_wdata[s]) begin
+        armed[s] <= 1'b1;
       end
     end
   end

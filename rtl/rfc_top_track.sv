@@ -135,13 +135,15 @@ module rfc_top_track (
   end
 
   // RELEASE
+  // Only a response that counts an entry down is counted as an error, so the recorded tile
+  // is always that of an entry in use.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
       error_valid <= 1'b0;
     end else begin
       release_valid <= last_write;
-      error_valid <= response_valid && response_code != 2'b00;
+      error_valid <= hit != 32'd0 && response_code != 2'b00;
     end
   end
 
