@@ -1,4 +1,4 @@
-THREADS := 6
+THREADS := 12
 BUILD := $(CURDIR)/build
 RTL_DIR := rtl
 export FLOW_HOME ?= /opt/orfs/flow
