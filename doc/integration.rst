@@ -220,8 +220,8 @@ apart.
    * - 0x008
      - STATUS
      - RO
-     - [7:0] idle of slice 7 to 0. [8] ``slices_on``. [9], [10] context 0 or 1 waits for a
-       frame start
+     - [7:0] idle of slice 7 to 0, with none of its writes left in the write merge. [8]
+       ``slices_on``. [9], [10] context 0 or 1 waits for a frame start
    * - 0x00C
      - SHARE
      - RW
@@ -296,8 +296,9 @@ Power-down:
      - a slice with an open tile never becomes idle
    * - 2
      - Read STATUS until bits [7:0] are all 1
-     - start 16 ``clk`` cycles at least after the last block
-     - every slice idle
+     - start 16 ``clk`` cycles at least after the last block. A stalled AXI port holds the
+       bits at 0 until it takes the slice's writes
+     - every slice idle, and every write handed to the AXI port
    * - 3
      - Write CTRL = 1
      - clamps and ``slices_on`` at W+1, readies low from W+2

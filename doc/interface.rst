@@ -451,7 +451,8 @@ writes to them and to read-only registers are ignored. Unused bits read 0.
    * - 0x008
      - STATUS
      - RO
-     - [7:0] idle of slice 7 to 0. [8] ``slices_on``. [9] context 0 waits
+     - [7:0] idle of slice 7 to 0, 1 once neither the slice nor the write
+       merge holds a block, tile or write of it. [8] ``slices_on``. [9] context 0 waits
        for a frame start. [10] context 1 waits. [14:11] context 0 frame
        number F. [18:15] context 1 frame number F
    * - 0x00C
@@ -705,7 +706,8 @@ Resets
      - the synchroniser and the interface's synchronous reset
    * - CTRL.``slice_reset``
      - the eight slices. The top reloads the credit counters and drops the
-       part of a slice's stream that it holds
+       part of a slice's stream that it holds, which is nothing while the
+       slice's STATUS idle bit reads 1
      - 8 ``clk`` cycles
      - the top's slice-reset register, the slice's input register and its
        internal reset
@@ -757,7 +759,8 @@ Power-down:
 #. Stop both ingest ports at a point where all tiles started are complete.
    A slice with an open tile does not become idle.
 #. At least 16 ``clk`` cycles after the last block, read STATUS until bits
-   [7:0] are all 1.
+   [7:0] are all 1. A bit stays 0 until the AXI port has taken every write of
+   its slice, so a stalled AXI port holds the power-down at this step.
 #. Write CTRL = 1 to set the clamps. The ports stop being ready.
 #. Write CTRL = 3 to assert the slice reset.
 #. The board regulator switches VDD_SW off.
