@@ -271,10 +271,11 @@ at that edge:
   tiles.
 
 The base advances by one row at each edge at which the count of row B equals
-COLS, starting at the edge after the count reaches it. The row that leaves
-the window is cleared and enters again, empty, as row ``B + 8``. A frame start
-at the router at edge S is seen by queries sampled at S+2 or later, on the
-same rule.
+COLS, starting at the second edge after the count reaches it. The row that
+leaves the window is cleared and enters again, empty, as row ``B + 8``. At the
+edge at which the bitmap takes a frame start the base does not advance, and
+the retiring frame keeps the base that it held before that edge. A frame start
+at edge S (section Frames) is seen by queries sampled at S+2 or later.
 
 An answer is never released before the tile's writes have all been
 acknowledged. Orders that spread a frame over more than eight rows, and frames
@@ -308,7 +309,8 @@ Each write is a single beat. Its fixed fields:
      - 1
      -
    * - ``axi_awcache``, ``axi_awprot``, ``axi_awqos``
-     - from AXI_ATTR
+     - from AXI_ATTR as it stands when the write's address is loaded into
+       the AW register
      - reset ``4'b0011``, 0, 0
    * - ``axi_awid``
      - ``{1'b0, entry[4:0]}``
@@ -352,11 +354,12 @@ Order and rate:
 * With both ready inputs high the port issues one write per cycle.
 
 ``axi_bready`` is 1 whenever the core is out of reset. Each B response counts
-down the entry in ``axi_bid[4:0]``, and the tile is released when its entry
-reaches zero. A B response with ``axi_bresp`` other than ``2'b00`` increments
-AXI_ERR_COUNT and records the tile in AXI_ERR_TILE, and the tile is still
-released after all its responses. A B response whose ``axi_bid`` names no
-entry in use is ignored.
+down the entry that its ``axi_bid`` names, ``{1'b0, entry}``, and any other
+``axi_bid`` names no entry. The tile is released when its entry reaches zero.
+A response that counts an entry down with ``axi_bresp`` other than ``2'b00``
+increments AXI_ERR_COUNT and records the tile in AXI_ERR_TILE, and the tile is
+still released after all its responses. A B response whose ``axi_bid`` names
+no entry in use is ignored, and is neither counted nor recorded.
 
 During the core reset ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are
 0. The fabric must be reset with ``rst_n``, as the AXI protocol requires, so
@@ -403,9 +406,10 @@ cycle.
      - 
      - earliest edge at which the next request is sampled
 
-``reg_rdata`` holds the last read's data until the next acknowledge. The
-latency from R0 to Ra depends on the phase of the two clocks and is not fixed.
-With the core out of reset it is at most 12 ``reg_clk`` cycles. A read
+``reg_rdata`` changes only at an acknowledge, and a write's acknowledge shows
+the register's value from before the write. The latency from R0 to Ra depends
+on the phase of the two clocks and is not fixed. With the core out of reset it
+is at most 12 ``reg_clk`` cycles. A read
 returns the register's value from before the ``clk`` edge at which the access
 is performed, and a write takes effect at that edge.
 
@@ -422,9 +426,10 @@ the request level is high, so they are stable when read.
   reset, and its read returns the value from before the reset.
 * While ``reg_rst_n`` is in effect, ``reg_ack`` is 0 and requests are not
   sampled. A transfer in progress when ``reg_rst_n`` asserts is performed
-  once or not at all, never with other data, and gets no acknowledge. After
-  the reset, the port waits for the acknowledge level to fall before it
-  samples a new request.
+  once or not at all, never with other data, and gets no acknowledge. An
+  acknowledge cycle that has begun when ``reg_rst_n`` asserts completes its
+  transfer. After the reset, the port waits for the acknowledge level to fall
+  before it samples a new request.
 
 Registers
 =========
@@ -482,7 +487,7 @@ writes to them and to read-only registers are ignored. Unused bits read 0.
    * - 0x020
      - AXI_ERR_TILE
      - RO
-     - last error tile. [7:0] x. [15:8] y. [19:16] frame number. [20]
+     - last error tile (reset 0). [7:0] x. [15:8] y. [19:16] frame number. [20]
        context. [31] valid, set by the first error after ``rst_n``
 
 Each context c and parity p has a staged frame set at ``0x100 + 0x40 c +
@@ -538,8 +543,17 @@ F+1, and it waits at the router, with STATUS bit 9 or 10 set, until both hold:
 * frame F-1, the frame two back with the same parity, is complete
 * the frame set of that context and parity is armed
 
-At the edge S at which the frame starts, the staged set is copied to the
-active set and its ARM bit is cleared. The frame number goes from F to F+1,
+The frame starts at edge S, the latest of the following edges, and later
+only while the router lacks a credit for a slice:
+
+* the edge at which the frame's first block reaches the head of its skid
+  buffer (its accepting edge E0 if the buffer was empty)
+* the edge at which the frame's ARM write is performed
+* the edge at which the bitmap applies the release that completes the frame
+  two back (Bq+2)
+
+At edge S+2 the staged set is copied to the active set, its ARM bit is
+cleared and queries see the new frame. The frame number goes from F to F+1,
 the window of frame F+1 starts at row 0 with its bits and counts cleared, and
 frame F retires with its base row and its count of outstanding tiles. The
 router then sends a purge of that context and parity to all eight slices,
@@ -701,7 +715,8 @@ Resets
      - the synchroniser, the slice-reset and clamp-enable registers and the
        slice's own input pipeline, each of which resets synchronously
    * - ``reg_rst_n``
-     - the register-port interface only. The core goes on
+     - the register-port interface only, and ``reg_rdata`` reads 0. The core
+       goes on
      - 4 ``reg_clk`` cycles, ``reg_clk`` running
      - the synchroniser and the interface's synchronous reset
    * - CTRL.``slice_reset``
@@ -799,7 +814,8 @@ Where requests meet
      - Its port waits and the other port passes. See section Ingest ports.
    * - SHARE written while slots are in use
      - No slot is taken away. A context above its new share allocates again
-       once it is below it. The slice sees the new value within three cycles.
+       once it is below it. The slices allocate by the new value from the
+       sixth edge after the write is performed.
    * - A release and a query of one tile in one cycle
      - The query is answered not released. Queries from Bq+2 on see the
        release (section Release timing).
@@ -813,14 +829,15 @@ Where requests meet
    * - A write to a staged frame set while its frame is in use
      - No effect on that frame. The values are copied at the next start of a
        frame of that context and parity.
-   * - A staged write performed at the frame-start edge
+   * - A staged write performed at edge S+2 of a frame start
      - The copy takes the value from before that edge.
-   * - A write of 1 to an ARM bit at the edge at which a frame start clears it
+   * - A write of 1 to an ARM bit performed at edge S+2, at which a frame
+       start clears it
      - The start wins and the bit ends 0. Software arms a set only when its
        bit reads 0.
    * - A write of 1 to an ARM bit that is already 1
      - No change.
-   * - An error B response
+   * - An error B response for an entry in use
      - Counted and recorded, and the tile is released as usual.
    * - A counter clear and an event at one edge
      - The counter ends at the events of that edge.

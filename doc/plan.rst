@@ -174,10 +174,10 @@ On ingest, a 16-lane width unit computes each block's 15 residuals and its
 width code, which is stored with the mask bit. The header is therefore known
 when the tile completes.
 
-The packer takes the oldest complete slot, sends its descriptor (context,
-frame parity, tile, widths), reads the 16 blocks in order, packs each group in
-``16 / LANES`` cycles and sends the packed stream as 128-bit words, padded to
-whole 512-bit lines. The slot is freed after its last read. The descriptor of
+The packer takes complete slots in the order in which they completed. For
+each it sends the descriptor (context, frame parity, tile, widths), reads the
+16 blocks in order, packs each group in ``16 / LANES`` cycles and sends the
+packed stream as 128-bit words, padded to whole 512-bit lines. The slot is freed after its last read. The descriptor of
 the next tile may be sent before the last word of the current one, and the
 word stream follows descriptor order.
 
@@ -260,8 +260,9 @@ permit as an item in flight:
 
 One slot is enough for the full rate. Four words and their write take about
 ten cycles a line, so a tile of five lines (incompressible) leaves its slice in
-about 60 cycles, and the two ports deliver one tile to each slice every 64
-cycles.
+about 58 cycles, and the two ports deliver one tile to each slice every 64
+cycles. With the AXI port always ready, such a tile's writes span 48 cycles
+from the first to the last.
 
 A write is done one edge after both the address stage and the W register have
 taken it, so the AXI readies drive only the channel registers and the done
@@ -321,9 +322,12 @@ incompressible tile needs five lines and a header, six writes, so the AXI port
 carries 0.125 x 6 = 0.75 writes per cycle. An entry is held from the
 descriptor to the tile's last B response. With 32 entries at 0.125 tiles per
 cycle, each entry may be held for 32 / 0.125 = 256 cycles (equally, 32 x 6 =
-192 writes outstanding at 0.75 per cycle). Streaming a tile out takes about 20
-cycles at 16 lanes, so the table keeps full rate with a write-response latency
-of up to about 230 cycles. Beyond that the descriptor handshake stalls and the
+192 writes outstanding at 0.75 per cycle). An incompressible tile takes about
+58 cycles to leave its slice through the merge, so the table keeps full rate
+with a write-response latency of up to about 256 - 58 = 200 cycles. On a frame
+of 64 x 24 incompressible tiles, both ports at full rate reach 32.00 samples
+per cycle at 200 cycles, 30.84 at 215 and 29.31 at 230. Smaller frames (64 x 8
+and 64 x 16 tiles) hide the shortfall in the slots. Beyond that the descriptor handshake stalls and the
 packers back up, which slows the ports but loses nothing.
 
 Frames, bitmap and status
@@ -353,15 +357,19 @@ Throughput
 ==========
 
 Two ports at one block per cycle each carry 32 samples per cycle. Each slice
-takes one block per cycle from its queues, packs 16 samples per cycle at 16
-lanes (8 at 8 lanes) and sends 128 bits per cycle. With tile columns spread
-over eight slices, a slice averages one tile per 64 cycles against a packing
-time of 20 cycles for an incompressible tile at 16 lanes (32 at 8 lanes). The
-AXI port sustains one write per cycle against the 0.75 needed.
+takes one block per cycle from its queues and packs 16 samples per cycle at 16
+lanes (8 at 8 lanes). The write merge paces its output at about ten cycles a
+line, so an incompressible tile leaves its slice in about 58 cycles. With tile
+columns spread over eight slices, the ports deliver one tile to each slice
+every 64 cycles. The AXI port sustains one write per cycle against the 0.75
+needed. At the reset share, one port can send at least 160 blocks of
+incompressible tiles into one slice at one block per cycle.
 
 The workload run feeds incompressible noise frames on both ports at full
 rate, both ports starting in the same cycle on frames of equal size, with the
-AXI port always ready and a fixed B response latency. It prints
+AXI port always ready and a fixed B response latency. It sends one frame of
+64 x 8 tiles on each port at a B latency of 40 cycles, and each frame start
+costs its port one cycle. It prints
 ``FIGURE samples_per_cycle <value>``, which must be at least 32.0. The
 steady-state window is defined on clock edges:
 
