@@ -324,11 +324,9 @@ descriptor to the tile's last B response. With 32 entries at 0.125 tiles per
 cycle, each entry may be held for 32 / 0.125 = 256 cycles (equally, 32 x 6 =
 192 writes outstanding at 0.75 per cycle). An incompressible tile takes about
 58 cycles to leave its slice through the merge, so the table keeps full rate
-with a write-response latency of up to about 256 - 58 = 200 cycles. On a frame
-of 64 x 24 incompressible tiles, both ports at full rate reach 32.00 samples
-per cycle at 200 cycles, 30.84 at 215 and 29.31 at 230. Smaller frames (64 x 8
-and 64 x 16 tiles) hide the shortfall in the slots. Beyond that the descriptor handshake stalls and the
-packers back up, which slows the ports but loses nothing.
+with a write-response latency of up to about 256 - 58 = 200 cycles. Beyond
+that the descriptor handshake stalls and the packers back up, which slows the
+ports but loses nothing.
 
 Frames, bitmap and status
 =========================
