@@ -7,6 +7,8 @@ module rfc_tb;
   real period_ns;
   real reg_period_ns;
   real reg_phase_ns;
+  real reg_half_ns;
+  real reg_slip_ns;
   longint max_cycles;
 
   // PORTS
@@ -734,6 +736,36 @@ module rfc_tb;
       fail("slice scan outputs not clamped");
   endfunction
 
+  // ACCESS LOG
+  // The core side of the register port is only read here, to learn the clk edge at which an access
+  // took effect.
+  typedef struct {
+    longint cycle;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  access_t access_log [$];
+  longint reg_ack_log [$];
+  longint core_reset_cycle;
+  bit logging_accesses;
+
+  function automatic void log_accesses();
+    access_t access;
+    if (!rst_n && core_reset_edges == 1)
+      core_reset_cycle = cycle;
+    if (!logging_accesses || dut.u_regs.rst_n !== 1'b1)
+      return;
+    if (dut.u_regs.access === 1'b1) begin
+      access.cycle = cycle;
+      access.write = dut.u_regs.access_we;
+      access.address = {dut.u_regs.access_addr, 2'b00};
+      access.data = dut.u_regs.access_wdata;
+      access_log.push_back(access);
+    end
+  endfunction
+
   // DRIVERS
   function automatic void drive_ingest();
     for (int p = 0; p < 2; p++) begin
@@ -922,6 +954,7 @@ module rfc_tb;
     update_starts();
     monitor_status();
     check_clamps();
+    log_accesses();
 
     drive_ingest();
     drive_axi();
@@ -960,6 +993,8 @@ module rfc_tb;
           reg_rdata !== last_rdata)
         fail("reg_rdata changed between acknowledgements");
     end
+    if (logging_accesses && reg_ack === 1'b1)
+      reg_ack_log.push_back(cycle);
     ack_last = (reg_ack === 1'b1);
     last_rdata = reg_rdata;
   end
@@ -1127,6 +1162,21 @@ module rfc_tb;
     reg_rst_n = 1'b0;
     repeat (length) @(negedge reg_clk);
     reg_rst_n = 1'b1;
+  endtask
+
+  // One low or high phase of reg_clk is stretched, so that its rising edges then fall the given
+  // fraction of a clk period after those of clk. The drift between the clocks moves them on from there.
+  task automatic set_reg_phase(input real fraction);
+    real offset;
+    @(posedge reg_clk);
+    offset = ($realtime - period_ns / 2.0) / period_ns;
+    offset = offset - $floor(offset);
+    reg_slip_ns = period_ns * (fraction - offset - $floor(fraction - offset));
+    repeat (2) @(posedge reg_clk);
+    offset = ($realtime - period_ns / 2.0) / period_ns;
+    offset = offset - $floor(offset);
+    if (offset < fraction - 0.05 || offset > fraction + 0.05)
+      fail($sformatf("bench: reg_clk rises %0.3f clk periods after clk, expected %0.3f", offset, fraction));
   endtask
 
   task automatic both_resets();
@@ -2342,8 +2392,103 @@ module rfc_tb;
     check_counters();
   endtask
 
+  // The write is held until its acknowledge. Then reg_req drops, or a read of ID follows from Ra+1.
+  // Performed accesses are read off the core side: a write performed after the reset must be the one
+  // acknowledged and must stay, and one performed only before it is lost.
+  task automatic core_reset_in_write(input real fraction, input int delay, input bit follow, output bit kept);
+    reg_request_t request;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit acknowledged;
+    int write_ticket;
+    int performed_before;
+    int performed_after;
+    longint first_after;
+    longint read_cycle;
+    string label;
+    label = $sformatf("reset %0d cycles into the write, reg_clk at %0.3f, %s", delay, fraction,
+                      follow ? "read from Ra+1" : "reg_req dropped");
+    power_up();
+    reg_write(REG_AXI_ATTR, 32'h111);
+    set_reg_phase(fraction);
+    access_log.delete();
+    reg_ack_log.delete();
+    logging_accesses = 1;
+
+    // Write, reset and read
+    reg_hold_request = follow;
+    request.write = 1'b1;
+    request.address = REG_AXI_ATTR;
+    request.data = 32'h722;
+    reg_requests.push_back(request);
+    reg_issued++;
+    write_ticket = reg_issued;
+    fork
+      if (follow) begin
+        reg_access(1'b0, REG_ID, 32'd0, data, acknowledged);
+      end else begin
+        wait (reg_finished >= write_ticket);
+      end
+      begin
+        wait (reg_finished >= write_ticket);
+        reg_hold_request = 0;
+      end
+      begin
+        @(posedge reg_req);
+        wait_cycles(delay);
+        core_reset(CORE_RESET_MIN + 2);
+      end
+    join
+    repeat (16) @(posedge reg_clk);
+    logging_accesses = 0;
+
+    // Performed accesses
+    performed_before = 0;
+    performed_after = 0;
+    first_after = -1;
+    read_cycle = -1;
+    foreach (access_log[i]) begin
+      if (access_log[i].write && access_log[i].address == REG_AXI_ATTR && access_log[i].data == 32'h722) begin
+        if (access_log[i].cycle < core_reset_cycle) begin
+          performed_before++;
+        end else begin
+          performed_after++;
+          if (first_after < 0)
+            first_after = access_log[i].cycle;
+        end
+      end
+      if (!access_log[i].write && access_log[i].address == REG_ID && reg_ack_log.size() >= 2 &&
+          access_log[i].cycle > reg_ack_log[0] && access_log[i].cycle < reg_ack_log[1])
+        read_cycle = access_log[i].cycle;
+    end
+    if (reg_ack_log.size() != 1 + follow)
+      fail($sformatf("%0d acknowledges, expected %0d, %s", reg_ack_log.size(), 1 + follow, label));
+    if (performed_before + performed_after == 0)
+      fail($sformatf("write never performed, %s", label));
+    if (performed_after > 1)
+      fail($sformatf("write performed %0d times after the reset, %s", performed_after, label));
+    if (performed_after > 0 && reg_ack_log.size() > 0 && reg_ack_log[0] < first_after)
+      fail($sformatf("write acknowledged at edge %0d and performed again after the reset at edge %0d, %s",
+                     reg_ack_log[0], first_after, label));
+    if (follow && (!acknowledged || data !== ID_VALUE))
+      fail($sformatf("read of ID returned %h, %s", data, label));
+    if (follow && read_cycle < 0)
+      fail($sformatf("read of ID not performed between the two acknowledges, %s", label));
+
+    // Value that stays
+    // Only a transfer that waited for the core keeps its write, and its acknowledge follows that write.
+    kept = performed_after > 0 && reg_ack_log.size() > 0 && reg_ack_log[0] > first_after;
+    expected = kept ? 32'h722 : AXI_ATTR_RESET;
+    reg_read(REG_AXI_ATTR, data);
+    if (data !== expected)
+      fail($sformatf("AXI_ATTR reads %h, expected %h, written %0d times before the reset at edge %0d and %0d after, %s",
+                     data, expected, performed_before, core_reset_cycle, performed_after, label));
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
+    bit kept;
+    int writes_kept;
     set_axi(4, 40, 0, 90, 90);
     query_percent = 30;
     reg_timeout = 400;
@@ -2446,21 +2591,17 @@ module rfc_tb;
     end
 
     // Core reset in each cycle of a transfer
+    // Every clk cycle of a write's transfer, with reg_clk at four phases against clk
     phase("core reset in each cycle of a transfer");
-    for (int offset = 0; offset < 48; offset += 3) begin
-      logic [31:0] value;
-      value = 32'(1 + offset % 19);
-      fork
-        reg_write(REG_SHARE, value);
-        begin
-          wait_cycles(offset);
-          core_reset(CORE_RESET_MIN);
+    writes_kept = 0;
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int delay = 0; delay < 36; delay++)
+        for (int follow = 0; follow < 2; follow++) begin
+          core_reset_in_write(0.125 + 0.25 * quarter, delay, follow, kept);
+          writes_kept += kept;
         end
-      join
-      reg_read(REG_SHARE, data);
-      if (data !== SHARE_RESET && data !== value)
-        fail($sformatf("SHARE reads %h after a core reset %0d cycles into a write of %h", data, offset, value));
-    end
+    $display("resets: %0d of 288 writes cut by a core reset performed after it, the others lost", writes_kept);
+    reg_write(REG_AXI_ATTR, AXI_ATTR_RESET);
     power_up();
     start_traffic(0, 8, 1);
     wait_idle(20000);
@@ -2677,7 +2818,8 @@ module rfc_tb;
     sequence_random = mix64({32'd2, seed});
     reg_period_ns = 4.0 + 0.001 * real'(7 + seed % 11);
     reg_phase_ns = 0.1 + 0.001 * real'(seed % 977);
-    max_cycles = (test_name == "resets") ? 60000 : 40000;
+    reg_slip_ns = 0.0;
+    max_cycles = (test_name == "resets") ? 120000 : 40000;
     superblock_blocks = 32;
     tile_blocks = TILE_BLOCKS;
     model = new();
@@ -2706,6 +2848,8 @@ module rfc_tb;
     last_rdata = 0;
     target_queries = 0;
     logging_answers = 0;
+    logging_accesses = 0;
+    core_reset_cycle = -1;
     line_response_latency = 0;
     frozen_serial[0] = -1;
     frozen_serial[1] = -1;
@@ -2754,7 +2898,9 @@ module rfc_tb;
       begin
         #(reg_phase_ns);
         forever begin
-          #(reg_period_ns / 2.0);
+          reg_half_ns = reg_period_ns / 2.0 + reg_slip_ns;
+          reg_slip_ns = 0.0;
+          #(reg_half_ns);
           reg_clk = ~reg_clk;
         end
       end
