@@ -2153,6 +2153,70 @@ module rfc_tb;
     test_mode = 1'b0;
     wait_cycles(20);
     reg_expect(REG_STATUS, 32'h0, 32'h0000_01FF);
+    check_stalled_power_down();
+  endtask
+
+  // Slice k may read idle only once the AXI port has taken every write of its tiles.
+  function automatic void check_idle_bits(logic [7:0] idle, string when);
+    foreach (tiles[key])
+      if (idle[tiles[key].tile_x % 8] && tiles[key].writes_seen < tiles[key].writes_total)
+        fail($sformatf("STATUS reads slice %0d idle %s with %0d of %0d writes of tile %0d,%0d not taken",
+                       tiles[key].tile_x % 8, when, tiles[key].writes_total - tiles[key].writes_seen,
+                       tiles[key].writes_total, tiles[key].tile_x, tiles[key].tile_y));
+  endfunction
+
+  // One flat tile in each slice while the AXI port is not ready. The readies rise 400 cycles after
+  // the last block whatever software does, and the documented power-down follows meanwhile.
+  task automatic check_stalled_power_down();
+    logic [31:0] data;
+    longint accepted_before;
+    longint ready_cycle;
+    int attempts;
+    phase("power-down with the AXI port stalled");
+    set_axi(10, 30, 0, 0, 0);
+    power_up();
+    program_frame(0, 2, 8, 1, KIND_FLAT);
+    accepted_before = accepted_blocks[0];
+    push_frame(0, 0, 2, ORDER_RASTER);
+    wait_ports_empty_port(0);
+    if (accepted_blocks[0] - accepted_before != 128)
+      fail($sformatf("bench: port 0 took %0d of 128 blocks", accepted_blocks[0] - accepted_before));
+    ready_cycle = cycle + 400;
+    fork
+      begin
+        wait_cycles(400);
+        set_axi(10, 30, 0, 100, 100);
+      end
+    join_none
+
+    // Idle bits with the writes held
+    wait_cycles(16);
+    read_status(data);
+    if (cycle >= ready_cycle)
+      fail("bench: STATUS read after the AXI readies rose");
+    check_idle_bits(data[7:0], "with the AXI readies low");
+    if (data[7:0] !== 8'h00)
+      fail($sformatf("STATUS reads %h with every slice's writes held", data));
+
+    // Documented power-down
+    for (attempts = 1; attempts < 100 && data[7:0] !== 8'hFF; attempts++) begin
+      read_status(data);
+      check_idle_bits(data[7:0], "while polled");
+    end
+    $display("power: every slice idle after %0d STATUS reads at cycle %0d, AXI readies high from cycle %0d",
+             attempts, cycle, ready_cycle);
+    if (data[7:0] !== 8'hFF)
+      fail($sformatf("STATUS reads %h after %0d reads", data, attempts));
+    write_ctrl(32'h1);
+    write_ctrl(32'h3);
+    wait_idle(4000);
+    check_all_released();
+    if (frames[frame_key(0, 2)].complete_cycle < 0)
+      fail($sformatf("frame 2 incomplete with %0d of 8 tiles released", frames[frame_key(0, 2)].tiles_released));
+    if (dut.u_track.busy !== 32'd0)
+      fail($sformatf("tracking entries %h still in use after the power-down", dut.u_track.busy));
+    check_counters();
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_01FF);
   endtask
 
   // RUN: DUPLICATES
