@@ -273,6 +273,7 @@ module rfc_tb;
   data_beat_t data_queue [$];
   response_t responses [$];
   response_t response_current;
+  response_t stray_responses [$];
   release_t releases [$];
   planned_query_t planned_queries [$];
   query_slot_t query_slots [8];
@@ -343,6 +344,7 @@ module rfc_tb;
     address_queue.delete();
     data_queue.delete();
     responses.delete();
+    stray_responses.delete();
     releases.delete();
     planned_queries.delete();
     for (int i = 0; i < 64; i++)
@@ -837,6 +839,13 @@ module rfc_tb;
     axi_bresp <= 2'(monitor_below(4));
     if (core_reset_edges > 0)
       return;
+    if (stray_responses.size() > 0) begin
+      response_current = stray_responses.pop_front();
+      axi_bvalid <= 1'b1;
+      axi_bid <= response_current.id;
+      axi_bresp <= response_current.resp;
+      return;
+    end
     eligible.delete();
     for (int i = 0; i < responses.size() && eligible.size() < 8; i++)
       if (responses[i].due <= cycle + 1 && tiles[responses[i].key].serial != frozen_serial[tiles[responses[i].key].ctx])
@@ -2349,6 +2358,75 @@ module rfc_tb;
     check_all_released();
     check_counters();
     check_status_register(1'b1);
+    check_stray_responses();
+  endtask
+
+  // Responses whose id names no entry in use, first with every entry idle after a core reset, then
+  // while entry 0 waits for the line response of a flat tile.
+  task automatic check_stray_responses();
+    logic [1:0] codes [3];
+    response_t stray;
+    logic [31:0] data;
+    int key;
+    int waited;
+    phase("responses for ids of no entry in use");
+    core_reset(CORE_RESET_MIN + 4);
+    wait_cycles(4);
+    set_axi(1, 1, 0, 100, 100);
+    power_up();
+    wait_cycles(8);
+
+    // Every id with each response code
+    codes = '{RESP_OKAY, RESP_SLVERR, RESP_DECERR};
+    stray.key = -1;
+    stray.due = 0;
+    foreach (codes[c])
+      for (int id = 0; id < 64; id++) begin
+        stray.id = 6'(id);
+        stray.resp = codes[c];
+        stray_responses.push_back(stray);
+      end
+    while (stray_responses.size() > 0)
+      @(negedge clk);
+    wait_cycles(8);
+    reg_read(REG_AXI_ERR_COUNT, data);
+    if (data !== 32'd0)
+      fail($sformatf("AXI_ERR_COUNT reads %0d after responses for idle entries", data));
+    reg_read(REG_AXI_ERR_TILE, data);
+    if (data !== 32'd0)
+      fail($sformatf("AXI_ERR_TILE reads %h after responses for idle entries", data));
+
+    // Error for id 32 while entry 0 waits
+    line_response_latency = 400;
+    program_frame(0, 0, 1, 1, KIND_FLAT);
+    push_tile(0, 0, 0, 0, 0);
+    key = tile_key(0, 0, 0, 0);
+    waited = 0;
+    while (!(tiles.exists(key) && tiles[key].complete && tiles[key].responses_seen == tiles[key].writes_total - 1 &&
+             tiles[key].writes_seen == tiles[key].writes_total) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 1000 || tiles[key].writes_total != 2 || tiles[key].awid != 0)
+      fail("bench: flat tile not waiting in entry 0 for its line response");
+    stray.id = 6'd32;
+    stray.resp = RESP_SLVERR;
+    stray_responses.push_back(stray);
+    wait_cycles(8);
+    expect_answer(0, 0, 0, 0, 1'b0, "after an error response for id 32");
+    reg_read(REG_AXI_ERR_COUNT, data);
+    if (data !== 32'd0)
+      fail($sformatf("AXI_ERR_COUNT reads %0d after an error response for id 32", data));
+    reg_read(REG_AXI_ERR_TILE, data);
+    if (data !== 32'd0)
+      fail($sformatf("AXI_ERR_TILE reads %h after an error response for id 32", data));
+    if (responses.size() != 1)
+      fail("bench: line response sent before the checks of id 32 ended");
+    wait_released(key, 1000);
+    line_response_latency = 0;
+    expect_answer(0, 0, 0, 0, 1'b1, "after its line response");
+    check_all_released();
+    check_counters();
   endtask
 
   // A flat tile packs into one line. Its header is answered at once and its line 50 cycles later,
