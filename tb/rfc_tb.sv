@@ -740,7 +740,7 @@ module rfc_tb;
 
   // ACCESS LOG
   // The core side of the register port is only read here, to learn the clk edge at which an access
-  // took effect.
+  // or a frame start took effect.
   typedef struct {
     longint cycle;
     bit write;
@@ -749,6 +749,7 @@ module rfc_tb;
   } access_t;
 
   access_t access_log [$];
+  longint arm_clear_log [$];
   longint reg_ack_log [$];
   longint core_reset_cycle;
   bit logging_accesses;
@@ -766,6 +767,8 @@ module rfc_tb;
       access.data = dut.u_regs.access_wdata;
       access_log.push_back(access);
     end
+    if (dut.u_regs.frame_start[0] === 1'b1 && dut.u_regs.frame_start_parity[0] === 1'b0)
+      arm_clear_log.push_back(cycle);
   endfunction
 
   // DRIVERS
@@ -1630,6 +1633,9 @@ module rfc_tb;
   endtask
 
   // RUN: FRAMES
+  localparam int ARM_DELAY_FIRST = 4;
+  localparam int ARM_DELAY_LAST = 9;
+
   task automatic scramble_staged(input int ctx, input int serial);
     write_frame_set(ctx, serial % 2, pick_base(ctx, serial + 8, 0), pick_base(ctx, serial + 8, 1),
                     1 + sequence_below(256), 1 + sequence_below(256));
@@ -1709,6 +1715,79 @@ module rfc_tb;
     check_counters();
     check_status_register(1'b1);
     case_missing_block();
+    check_arm_collision();
+  endtask
+
+  // Frames of one tile on context 0. Before each frame of parity 0 its set is staged and armed, and a
+  // second write of 1 to ARM bit 0 is swept across the edge at which the frame's first block clears
+  // the bit. The start wins at that edge.
+  task automatic check_arm_collision();
+    string names [3];
+    int outcomes [3];
+    frame_record frame;
+    logic [31:0] data;
+    longint write_cycle;
+    longint clear_cycle;
+    int serial;
+    int waited;
+    phase("second write to ARM at the frame start that clears it");
+    set_axi(4, 12, 0, 100, 100);
+    names = '{"one edge before", "at", "one edge after"};
+    outcomes = '{0, 0, 0};
+    serial = 1;
+    for (int half = 0; half < 2; half++)
+      for (int delay = ARM_DELAY_FIRST; delay <= ARM_DELAY_LAST; delay++) begin
+        program_frame(0, serial, 1, 1, KIND_MIXED);
+        push_frame(0, 0, serial, ORDER_RASTER);
+        wait_idle(2000);
+
+        // Staged, armed, and armed again
+        define_frame(0, serial + 1, 1, 1, KIND_MIXED, frame);
+        write_frame_set(0, 0, frame.base, frame.header_base, 1, 1);
+        arm_frame(frame);
+        set_reg_phase(0.25 + 0.5 * half);
+        access_log.delete();
+        arm_clear_log.delete();
+        logging_accesses = 1;
+        fork
+          reg_write(REG_ARM, 32'h1);
+          begin
+            @(posedge reg_req);
+            wait_cycles(delay);
+            push_frame(0, 0, serial + 1, ORDER_RASTER);
+          end
+        join
+        waited = 0;
+        while (arm_clear_log.size() == 0 && waited < 200) begin
+          @(negedge clk);
+          waited++;
+        end
+        logging_accesses = 0;
+
+        // Edges and outcome
+        write_cycle = -1;
+        foreach (access_log[i])
+          if (access_log[i].write && access_log[i].address == REG_ARM)
+            write_cycle = access_log[i].cycle;
+        clear_cycle = (arm_clear_log.size() > 0) ? arm_clear_log[0] : -1;
+        reg_read(REG_ARM, data);
+        $display("frames: ARM written at edge %0d, cleared at edge %0d after the block at edge %0d, reads %h",
+                 write_cycle, clear_cycle, frame.first_accept_cycle, data);
+        if (write_cycle < 0 || clear_cycle < 0)
+          fail($sformatf("ARM write at edge %0d or frame start at edge %0d not seen", write_cycle, clear_cycle));
+        else if (data[0] !== (write_cycle > clear_cycle))
+          fail($sformatf("ARM bit 0 reads %b after a write of 1 at edge %0d and a frame start at edge %0d",
+                         data[0], write_cycle, clear_cycle));
+        if (write_cycle >= 0 && clear_cycle >= 0 && write_cycle - clear_cycle >= -1 && write_cycle - clear_cycle <= 1)
+          outcomes[write_cycle - clear_cycle + 1]++;
+        wait_idle(2000);
+        serial += 2;
+      end
+    foreach (outcomes[i])
+      if (outcomes[i] == 0)
+        fail($sformatf("no write to ARM performed %s the frame start's edge", names[i]));
+    check_all_released();
+    check_counters();
   endtask
 
   // Frames 6 to 8 of context 0, each 2 x 2 tiles. The responses of frame 6 are held back, and the
