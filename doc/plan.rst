@@ -976,23 +976,25 @@ tests the slices where they stand in the top. Its runs:
        ending with all tiles released and no stall longer than a bound
    * - frames
      - back-to-back frames, queries of both frames during the change, frame
-       registers rewritten at random times
+       registers rewritten at random times, an ARM write swept across the
+       frame start that clears its bit
    * - shares
      - both ports at their share in one slice, then one port over it while
        the other keeps full rate
    * - power
      - valid held high through the end of ``rst_n``, power-down and power-up,
-       no acceptance while the slices are off
+       no acceptance while the slices are off, power-down with the AXI port
+       stalled
    * - duplicates
      - duplicate blocks before completion, during packing and after release,
        each followed by a clean frame of the same parity
    * - axi
      - one-cycle and random response latency, random ready, beat counts,
-       error responses
+       error responses, responses for ids of no entry in use
    * - resets
      - each reset alone in mid-traffic, an access in the first cycle after
-       each, minimum lengths, random start state, each cycle of a register
-       transfer
+       each, minimum lengths, random start state, a core reset in each
+       ``clk`` cycle of a register transfer at four phases of the two clocks
 
 ``make model`` runs two Murphi models outside CI, one of the release protocol
 (descriptors, write counts, responses, releases, frames, window and queries)
