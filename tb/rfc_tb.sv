@@ -2301,8 +2301,10 @@ module rfc_tb;
     check_all_released();
     if (frames[frame_key(0, 2)].complete_cycle < 0)
       fail($sformatf("frame 2 incomplete with %0d of 8 tiles released", frames[frame_key(0, 2)].tiles_released));
-    if (dut.u_track.busy !== 32'd0)
-      fail($sformatf("tracking entries %h still in use after the power-down", dut.u_track.busy));
+
+    // Every tile answers released, and a tile outside the frame does so only once the frame is complete.
+    sweep_frame(0, 2);
+    expect_answer(0, 2, 8, 0, 1'b1, "outside frame 2 after the power-down");
     check_counters();
     reg_expect(REG_STATUS, 32'h0, 32'h0000_01FF);
   endtask
