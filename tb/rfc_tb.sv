@@ -738,35 +738,6 @@ module rfc_tb;
       fail("slice scan outputs not clamped");
   endfunction
 
-  // ACCESS LOG
-  // The core side of the register port is only read here, to learn the clk edge at which an access
-  // or a frame start took effect.
-  typedef struct {
-    longint cycle;
-    bit write;
-    logic [11:0] address;
-    logic [31:0] data;
-  } access_t;
-
-  access_t access_log [$];
-  longint arm_clear_log [$];
-  bit logging_accesses;
-
-  function automatic void log_accesses();
-    access_t access;
-    if (!logging_accesses || dut.u_regs.rst_n !== 1'b1)
-      return;
-    if (dut.u_regs.access === 1'b1) begin
-      access.cycle = cycle;
-      access.write = dut.u_regs.access_we;
-      access.address = {dut.u_regs.access_addr, 2'b00};
-      access.data = dut.u_regs.access_wdata;
-      access_log.push_back(access);
-    end
-    if (dut.u_regs.frame_start[0] === 1'b1 && dut.u_regs.frame_start_parity[0] === 1'b0)
-      arm_clear_log.push_back(cycle);
-  endfunction
-
   // ACKNOWLEDGE LOG
   // Times of the reg_clk edges at which reg_ack was sampled high, while a case watches them.
   realtime reg_ack_log [$];
@@ -967,7 +938,6 @@ module rfc_tb;
     update_starts();
     monitor_status();
     check_clamps();
-    log_accesses();
 
     drive_ingest();
     drive_axi();
@@ -1634,8 +1604,12 @@ module rfc_tb;
   endtask
 
   // RUN: FRAMES
-  localparam int ARM_DELAY_FIRST = 4;
-  localparam int ARM_DELAY_LAST = 9;
+  localparam int ARM_LEAD_FIRST = 7;
+  localparam int ARM_LEAD_LAST = 12;
+  localparam real ARM_PHASE = 0.25;
+
+  logic [39:0] arm_bases [2];
+  logic [39:0] arm_headers [2];
 
   task automatic scramble_staged(input int ctx, input int serial);
     write_frame_set(ctx, serial % 2, pick_base(ctx, serial + 8, 0), pick_base(ctx, serial + 8, 1),
@@ -1719,74 +1693,101 @@ module rfc_tb;
     check_arm_collision();
   endtask
 
-  // Frames of one tile on context 0. Before each frame of parity 0 its set is staged and armed, and a
-  // second write of 1 to ARM bit 0 is swept across the edge at which the frame's first block clears
-  // the bit. The start wins at that edge.
-  task automatic check_arm_collision();
-    string names [3];
-    int outcomes [3];
+  // The frame is one flat tile of context 0 in the set staged for its parity, armed beforehand. A
+  // transfer on ARM is presented at a reg_clk edge of fixed phase, and the frame's first block lead clk
+  // cycles after that edge. The block's accepting edge and the transfer's acknowledge are counted from
+  // that edge.
+  task automatic arm_trial(input int serial, input int lead, input bit write, output logic [31:0] data,
+                           output longint accept_edge, output int ack_cycles);
     frame_record frame;
-    logic [31:0] data;
-    longint write_cycle;
-    longint clear_cycle;
-    int serial;
-    int waited;
-    phase("second write to ARM at the frame start that clears it");
-    set_axi(4, 12, 0, 100, 100);
-    names = '{"one edge before", "at", "one edge after"};
-    outcomes = '{0, 0, 0};
-    serial = 1;
-    for (int half = 0; half < 2; half++)
-      for (int delay = ARM_DELAY_FIRST; delay <= ARM_DELAY_LAST; delay++) begin
-        program_frame(0, serial, 1, 1, KIND_MIXED);
-        push_frame(0, 0, serial, ORDER_RASTER);
-        wait_idle(2000);
-
-        // Staged, armed, and armed again
-        define_frame(0, serial + 1, 1, 1, KIND_MIXED, frame);
-        write_frame_set(0, 0, frame.base, frame.header_base, 1, 1);
-        arm_frame(frame);
-        set_reg_phase(0.25 + 0.5 * half);
-        access_log.delete();
-        arm_clear_log.delete();
-        logging_accesses = 1;
-        fork
-          reg_write(REG_ARM, 32'h1);
-          begin
-            @(posedge reg_req);
-            wait_cycles(delay);
-            push_frame(0, 0, serial + 1, ORDER_RASTER);
-          end
-        join
-        waited = 0;
-        while (arm_clear_log.size() == 0 && waited < 200) begin
-          @(negedge clk);
-          waited++;
-        end
-        logging_accesses = 0;
-
-        // Edges and outcome
-        write_cycle = -1;
-        foreach (access_log[i])
-          if (access_log[i].write && access_log[i].address == REG_ARM)
-            write_cycle = access_log[i].cycle;
-        clear_cycle = (arm_clear_log.size() > 0) ? arm_clear_log[0] : -1;
-        reg_read(REG_ARM, data);
-        $display("frames: ARM written at edge %0d, cleared at edge %0d after the block at edge %0d, reads %h",
-                 write_cycle, clear_cycle, frame.first_accept_cycle, data);
-        if (write_cycle < 0 || clear_cycle < 0)
-          fail($sformatf("ARM write at edge %0d or frame start at edge %0d not seen", write_cycle, clear_cycle));
-        else if (data[0] !== (write_cycle > clear_cycle))
-          fail($sformatf("ARM bit 0 reads %b after a write of 1 at edge %0d and a frame start at edge %0d",
-                         data[0], write_cycle, clear_cycle));
-        if (write_cycle >= 0 && clear_cycle >= 0 && write_cycle - clear_cycle >= -1 && write_cycle - clear_cycle <= 1)
-          outcomes[write_cycle - clear_cycle + 1]++;
-        wait_idle(2000);
-        serial += 2;
+    bit acknowledged;
+    longint reference;
+    realtime request_time;
+    define_frame(0, serial, 1, 1, KIND_FLAT, frame);
+    frame.base = arm_bases[serial % 2];
+    frame.header_base = arm_headers[serial % 2];
+    arm_frame(frame);
+    set_reg_phase(ARM_PHASE);
+    reference = cycle;
+    request_time = $realtime;
+    reg_ack_log.delete();
+    logging_acks = 1;
+    fork
+      reg_access(write, REG_ARM, 32'(1 << (serial % 2)), data, acknowledged);
+      begin
+        wait_cycles(lead);
+        push_tile(0, 0, serial, 0, 0);
       end
-    foreach (outcomes[i])
-      if (outcomes[i] == 0)
-        fail($sformatf("no write to ARM performed %s the frame start's edge", names[i]));
+    join
+    logging_acks = 0;
+    while (frame.first_accept_cycle < 0 || cycle < frame.first_accept_cycle + 4)
+      @(negedge clk);
+    accept_edge = frame.first_accept_cycle - reference;
+    ack_cycles = (reg_ack_log.size() == 1) ? $rtoi((reg_ack_log[0] - request_time) / reg_period_ns + 0.5) : -1;
+    if (write)
+      reg_read(REG_ARM, data);
+    wait_idle(2000);
+  endtask
+
+  // A read returns ARM from before the edge W at which it is performed, so it reads 1 while W is at or
+  // before the clear at S+2. The first lead at which it reads 1 puts W on S+2, where a write of 1 must
+  // lose to the clear. Frames of parity 1 take the reads and frames of parity 0 the writes.
+  task automatic check_arm_collision();
+    logic [31:0] data;
+    longint accept_edge;
+    longint accept_offset;
+    int ack_cycles;
+    int first_ack_cycles;
+    int transition;
+    int serial;
+    bit read_armed;
+    bit armed_last;
+    phase("write to ARM at the frame start that clears it");
+    set_axi(4, 12, 0, 100, 100);
+    for (int p = 0; p < 2; p++) begin
+      arm_bases[p] = pick_base(0, 14 + p, 0);
+      arm_headers[p] = pick_base(0, 14 + p, 1);
+      write_frame_set(0, p, arm_bases[p], arm_headers[p], 1, 1);
+    end
+    serial = 1;
+    transition = -1;
+    armed_last = 0;
+    for (int lead = ARM_LEAD_FIRST; lead <= ARM_LEAD_LAST && (transition < 0 || lead <= transition + 1); lead++) begin
+
+      // Read, then write
+      arm_trial(serial, lead, 1'b0, data, accept_edge, ack_cycles);
+      read_armed = data[1];
+      if (lead == ARM_LEAD_FIRST) begin
+        accept_offset = accept_edge - lead;
+        first_ack_cycles = ack_cycles;
+      end
+      if (accept_edge - lead != accept_offset || ack_cycles != first_ack_cycles)
+        fail($sformatf("bench: lead %0d, block accepted at %0d clk and read acknowledged at %0d reg_clk cycles",
+                       lead, accept_edge, ack_cycles));
+      arm_trial(serial + 1, lead, 1'b1, data, accept_edge, ack_cycles);
+      if (accept_edge - lead != accept_offset || ack_cycles != first_ack_cycles)
+        fail($sformatf("bench: lead %0d, block accepted at %0d clk and write acknowledged at %0d reg_clk cycles",
+                       lead, accept_edge, ack_cycles));
+      $display("frames: lead %0d, block accepted at %0d, ARM bit read %0d at the start and %0d after a write",
+               lead, accept_edge, read_armed, data[0]);
+
+      // Outcome
+      if (read_armed && lead == ARM_LEAD_FIRST)
+        fail($sformatf("ARM read 1 with the first lead %0d, so no access came after the clear", lead));
+      if (read_armed && !armed_last && transition < 0)
+        transition = lead;
+      if (!read_armed && armed_last)
+        fail($sformatf("ARM read 0 with lead %0d after reading 1 with lead %0d", lead, lead - 1));
+      if (data[0] !== !read_armed)
+        fail($sformatf("ARM bit 0 reads %b after a write of 1 %s the frame start's clear, lead %0d", data[0],
+                       lead == transition ? "at" : (read_armed ? "before" : "after"), lead));
+      armed_last = read_armed;
+      serial += 2;
+    end
+    if (transition < 0)
+      fail($sformatf("no lead from %0d to %0d moved the ARM read onto the clear edge", ARM_LEAD_FIRST, ARM_LEAD_LAST));
+    else if (transition == ARM_LEAD_LAST)
+      fail("no write to ARM performed before the frame start's clear");
     check_all_released();
     check_counters();
   endtask
@@ -3044,7 +3045,6 @@ module rfc_tb;
     last_rdata = 0;
     target_queries = 0;
     logging_answers = 0;
-    logging_accesses = 0;
     logging_acks = 0;
     line_response_latency = 0;
     frozen_serial[0] = -1;
