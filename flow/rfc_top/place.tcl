@@ -45,6 +45,30 @@ save_stage floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_placement -density $place_density -skip_io
 
+# REFERENCE PLACEMENT
+# Each register that the closed layout also has starts where that layout placed it, before the
+# chains are ordered and the timing-driven pass places the rest around them. A small change of the
+# RTL otherwise lets the placement settle into an arrangement of the strip that detailed routing
+# cannot finish.
+set reference [open $flow_dir/rfc_top/reference_placement.tsv]
+set seeded 0
+set missing 0
+foreach line [split [string trimright [read $reference]] "\n"] {
+  if {[string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] name x y orient
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [$inst isFixed]} {
+    incr missing
+    continue
+  }
+  $inst setOrient [dict get {N R0 S R180 FS MX FN MY} $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr seeded
+}
+close $reference
+puts "reference: $seeded registers at their reference places, $missing not found or fixed"
+
 # SCAN CHAINS
 source $flow_dir/scan/stitch.tcl
 
