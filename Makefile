@@ -8,7 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 # the count that it was closed with. Every other step has its own count, and the step runner keeps
 # the counts of the steps running at once within CORES.
 CORES := 15
-FUNCTION_TOP_THREADS := 6
+FUNCTION_TOP_THREADS := 3
+MUTANTS_TOP_THREADS := 6
 FUNCTION_SLICE_THREADS := 3
 EARLY_THREADS := 3
 EQUIVALENCE_THREADS := 2
@@ -39,7 +40,7 @@ include scripts/handoff/handoff.mk
 include scripts/picture.mk
 
 # TARGETS
-.PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-place-slice ci-place-top \
+.PHONY: all synth slice clock top views counts ci ci-function-slice ci-function-top ci-mutants-top ci-place-slice ci-place-top \
   ci-flow ci-equivalence ci-early-slice ci-early-top check-clamps check-floorplan pictures clean signoff signoff-slice \
   signoff-top release release-slice release-top
 
@@ -67,17 +68,21 @@ counts: $(SLICE_DIR)/synth.v $(LANES8_DIR)/synth.v $(TOP_DIR)/synth.v
 # CONTINUOUS INTEGRATION
 # Both levels' function checks run beside the flow. The flow is split at the slice's placement,
 # where the equivalence check and the slice's early run start, and goes on to the top's placement.
+# The placements take THREADS, so they start first, with the top's bench and coverage beside them
+# on the cores left. The top's mutants, the longest check, follow the top's placement.
 CI_STEPS := \
-  ci-function-top@$(FUNCTION_TOP_THREADS) \
   ci-place-slice@$(THREADS) \
-  ci-function-slice@$(FUNCTION_SLICE_THREADS) \
+  ci-function-top@$(FUNCTION_TOP_THREADS) \
   ci-place-top@$(THREADS):ci-place-slice \
+  ci-mutants-top@$(MUTANTS_TOP_THREADS)::ci-place-top \
+  ci-function-slice@$(FUNCTION_SLICE_THREADS) \
   ci-early-top@$(EARLY_THREADS):ci-place-top \
   ci-equivalence@$(EQUIVALENCE_THREADS):ci-place-slice \
   ci-early-slice@$(EARLY_THREADS):ci-place-slice \
   ci-flow@$(CHECK_THREADS):ci-place-top \
   assertion-faults@$(SIM_THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
+TOP_CI_CHECKS := lock,design,bench,coverage
 SIGNOFF_CI := $(BUILD)/signoff-ci
 
 ci:
@@ -87,7 +92,10 @@ ci-function-slice:
 	signoff run signoff/rfc_slice.toml --only $(CI_CHECKS) -j $(FUNCTION_SLICE_THREADS) --out $(SIGNOFF_CI)/rfc_slice
 
 ci-function-top:
-	signoff run signoff/rfc_top.toml --only $(CI_CHECKS) -j $(FUNCTION_TOP_THREADS) --out $(SIGNOFF_CI)/rfc_top
+	signoff run signoff/rfc_top.toml --only $(TOP_CI_CHECKS) -j $(FUNCTION_TOP_THREADS) --out $(SIGNOFF_CI)/rfc_top
+
+ci-mutants-top:
+	signoff run signoff/rfc_top.toml --only mutants -j $(MUTANTS_TOP_THREADS) --out $(SIGNOFF_CI)/rfc_top.mutants
 
 ci-place-slice: $(SLICE_DIR)/place.def
 
