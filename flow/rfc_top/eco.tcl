@@ -63,7 +63,8 @@ proc row_gaps {left right occupied} {
   return $gaps
 }
 
-# Moves a cell to the free sites of a band nearest to x, and returns how far it moved along.
+# Moves a cell to the free sites of a band nearest to x, and returns how far it moved along, or -1
+# when the band has no free site for it.
 proc move_into_band {inst band x} {
   set block [ord::get_db_block]
   set rows {}
@@ -106,8 +107,7 @@ proc move_into_band {inst band x} {
     }
   }
   if {$best eq ""} {
-    puts "ERROR: no free sites for [$inst getName] in its band"
-    exit 1
+    return -1
   }
   lassign $best distance row place
   $inst setPlacementStatus PLACED
@@ -120,6 +120,7 @@ proc move_into_band {inst band x} {
 global_route -start_incremental
 set moved_clamps 0
 set followed_buffers 0
+set unmoved_cells 0
 set clamp_nets [dict create]
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne "rfc_slice"} continue
@@ -134,7 +135,13 @@ foreach slice [$block getInsts] {
       if {$clamp eq $slice} continue
       lassign [$load getAvgXY] found load_x load_y
       if {abs($load_x - $pin_x) + abs($load_y - $pin_y) <= $clamp_reach} continue
-      move_into_band $clamp $band $pin_x
+      # Repair buffers can fill a band. A clamp that finds no free site stays where placement
+      # put it, and the slew passes below take its wire.
+      if {[move_into_band $clamp $band $pin_x] < 0} {
+        puts "eco: no free site for [$clamp getName] in its band, left in place"
+        incr unmoved_cells
+        continue
+      }
       # A held buffer behind the clamp (each scan_out clamp's) follows it into the band. Left
       # behind, it was up to 95 um from the clamp, which missed the slew limit on that wire
       # (214 ps at scan_out_18_clamp21749/A, run r18).
@@ -145,12 +152,21 @@ foreach slice [$block getInsts] {
           set follower [$output_load getInst]
           if {$follower eq $clamp || ![$output_load isInputSignal] || ![$follower isDoNotTouch] ||
               ![regexp {^BUF} [[$follower getMaster] getName]]} continue
+          set joined 0
           if {[$follower getGroup] eq "NULL"} {
             $group addInst $follower
+            set joined 1
           } elseif {[$follower getGroup] ne $group} {
             continue
           }
-          move_into_band $follower $band $pin_x
+          if {[move_into_band $follower $band $pin_x] < 0} {
+            if {$joined} {
+              $group removeInst $follower
+            }
+            puts "eco: no free site for [$follower getName] in its band, left in place"
+            incr unmoved_cells
+            continue
+          }
           lappend moved $follower
           incr followed_buffers
         }
@@ -177,7 +193,8 @@ set clamp_report $::env(BUILD)/eco_clamps_drc.rpt
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $clamp_report -verbose 1
 puts "eco: $moved_clamps clamps moved to their pins with $followed_buffers held buffers behind them,\
-  [dict size $clamp_nets] nets routed again, [route_violations $clamp_report] router violations"
+  $unmoved_cells cells without a free site, [dict size $clamp_nets] nets routed again,\
+  [route_violations $clamp_report] router violations"
 
 # The scan_en tree below its root is released for the repair. The tree builder moved clock
 # gates away from their leaves, and those leaves missed the slew limit (231 ps at a gate's SE
