@@ -90,7 +90,9 @@ proc fix_last_slews {} {
 
     global_route -start_incremental
     set fixed_status [dict create]
+    set old_masters [dict create]
     foreach driver [dict values $drivers] {
+      dict set old_masters [$driver getName] [$driver getMaster]
       set master [[ord::get_db] findMaster [stronger_master [[$driver getMaster] getName]]]
       puts "eco: [$driver getName] [[$driver getMaster] getName] -> [$master getName]"
       if {[$driver getPlacementStatus] ne "PLACED"} {
@@ -142,7 +144,26 @@ proc fix_last_slews {} {
         lappend locked $inst
       }
     }
-    detailed_placement
+    # A band can be full, so a larger cell in it may find no site. The swaps are then taken back,
+    # first those of the cells in a band and then all, until the legalizer places every cell.
+    foreach scope {band all} {
+      if {![catch {detailed_placement} message]} break
+      set restored 0
+      dict for {name old_master} $old_masters {
+        set driver [$block findInst $name]
+        if {$scope eq "band" && [$driver getGroup] eq "NULL"} continue
+        if {[$driver getMaster] eq $old_master} continue
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        $driver swapMaster $old_master
+        $driver setDoNotTouch $held
+        incr restored
+      }
+      puts "eco: slews pass $pass: legalization failed, $restored swaps taken back ($scope)"
+      if {$scope eq "all" && [catch {detailed_placement} message]} {
+        error "eco: slews pass $pass: legalization failed with every swap taken back: $message"
+      }
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
