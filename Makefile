@@ -124,6 +124,7 @@ ci-equivalence: $(EQUIVALENCE_PASSED)
 # The slice's sign-off runs beside the top's layout, and the gate-level runs beside the top's
 # sign-off. The top's run follows the slice's, whose report its levels check reads and which
 # empties its folder when it starts. The gate-level runs share their cell models and chain tables.
+# The planted faults follow the checks, since the IR agreement fault reads the checks' own analysis.
 SIGNOFF_STEPS := \
   views@$(THREADS) \
   top@$(THREADS):views \
@@ -132,7 +133,7 @@ SIGNOFF_STEPS := \
   gatesim@$(GATE_THREADS):top \
   gatesim-faults@$(GATE_THREADS):top:gatesim \
   checks@$(CHECKS_STEP_THREADS):top:signoff-slice,signoff-top \
-  check-faults@$(CHECK_THREADS):top:signoff-slice,signoff-top
+  check-faults@$(CHECK_THREADS):top:signoff-slice,signoff-top,checks
 
 signoff:
 	STEPS_NAME=signoff STEP_CORES=$(CORES) STEP_LOG_DIR=$(BUILD)/steps/signoff scripts/run_steps.sh $(SIGNOFF_STEPS)
