@@ -88,6 +88,53 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r39
+     - top from the mended RTL with release 1.0's register places as the placement's start, ECO stage
+       with fallbacks for full clamp bands, sign-off (top FAIL on slew and the recorded cell area, DRC
+       ``tool:`` row), own checks (clock spread and level balance fail), gate-level runs; the slice's
+       sign-off PASS (``r35_r39_top_mends.rst``)
+     - +11.1 (sign-off, SS); flat +15.7
+     - 0
+     - +0.8 (FF)
+     - 2,315 tracks over 115%
+     - 0 (router); 859 M4.W.3 at the top, all on SRAM pins
+     - 584.5 x 245.2 um
+   * - r38
+     - top from the mended RTL, routability-driven placement at a target density of 0.5; stopped in
+       detailed routing (``r35_r39_top_mends.rst``)
+     - -222.3 (global routes)
+     - -79,523
+     - +2.2 (FF)
+     - 6,941 tracks over 115%
+     - 475 (router, iteration 23)
+     - 584.5 x 245.2 um
+   * - r37
+     - top from the mended RTL, routability-driven timing-driven placement; stopped in detailed
+       routing (``r35_r39_top_mends.rst``)
+     - -222.0 (global routes)
+     - -46,611
+     - -0.6 (FF)
+     - 15,232 tracks over 115%
+     - 992 (router, iteration 9)
+     - 584.5 x 245.2 um
+   * - r36
+     - top from the RTL of commit 6a50c1c to global routing, for comparison; equal to run r14's
+       (``r35_r39_top_mends.rst``)
+     - -156.5 (global routes)
+     - -22,854
+     - +5.0 (FF)
+     - 3,880 tracks over 115%
+     - n/a
+     - 584.5 x 245.2 um
+   * - r35
+     - top from the mended RTL with release 1.0's flow; stopped in detailed routing
+       (``r35_r39_top_mends.rst``)
+     - -423.9 (global routes)
+     - -240,602
+     - -49.8 (FF)
+     - 16,413 tracks over 115%
+     - 690 (router, iteration 17)
+     - 584.5 x 245.2 um
    * - r34
      - top: ECO stage only on run r33's route, 12 ps of hold room for a faster leaf and a last setup
        pass to 16 ps on buffers up to 6x (not adopted, ``r34_slack_trial.rst``)
@@ -269,6 +316,7 @@ the stage says otherwise.
 The layout pictures are ``rfc_slice_place.png`` (run r02), ``rfc_top_place.png`` (run r04, slices and strip
 only, since the picture is too coarse to draw the top's cells), the routed layouts ``rfc_slice_final.png``
 (run r13) and ``rfc_top_final.png`` (runs r21 and r26, the same layout), ``rfc_top_release.png``
-(run r33, the release layout, with its bumps by rail; ``scripts/top_picture.py``), and ``rfc_top_congestion.png``, the gcell edges that global
+(run r33, the release layout, with its bumps by rail; ``scripts/top_picture.py``), ``rfc_top_r39.png``
+(run r39, the layout of the mended RTL, drawn the same way), and ``rfc_top_congestion.png``, the gcell edges that global
 routing left over their adjusted capacity in run r14 (``scripts/congestion_picture.py``).
 ``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.
