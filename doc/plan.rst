@@ -440,9 +440,13 @@ registers keep their setup and hold margin (``flow/rfc_top/clock_balance.tcl``,
 ``runs/r27_r31_clock_balance.rst``). On the release layout the port registers
 then spread over 25.5 ps at SS, 26.5 ps at TT and 29.8 ps at FF, and the mean
 arrivals of the two levels' registers lie 2.5 ps apart at SS and 0.3 ps at FF
-(run r33, ``runs/release_1_0.rst``).
+(run r33, ``runs/release_1_0.rst``). On the layout of the mended RTL (run r39)
+the tree reached the slice pins from 434.6 to 466.2 ps at SS and the ECO
+stage left the port registers over 38.6 ps in its own extraction
+(``runs/r35_r39_top_mends.rst``).
 
-The insertion delay at the top's registers is about 560 ps at SS. It is set by
+The insertion delay at the top's registers is about 560 ps at SS in release
+1.0 and 663 ps in run r39. It is set by
 the slices: their own tree takes about 190 ps from the clock pin (the view's
 clock tree paths at SS), and the top's tree takes 300 to 340 ps to reach the
 eight pins across the die, in seven buffer stages of 30 to 55 ps each on the
