@@ -160,7 +160,9 @@ The slew misses sit on drivers whose swaps the last slew pass took back in the f
 checks miss because the tree of this placement reaches the top's registers about 100 ps later
 than release 1.0's (662.8 against about 560 ps at SS) and the ECO stage's balance could not close
 the spread. The gate-level runs passed with their planted faults, and the Vt mix and both
-floorplan checks passed.
+floorplan checks passed. ``make check-faults`` started beside ``make checks`` and failed at the IR
+agreement fault, which found no ``func_on`` analysis yet; ``make signoff`` now runs it after the
+checks. Run again after them, all ten planted faults failed as they should (176 s).
 
 Not done: the release runs and ``make handoff`` on this layout, and a second ECO stage for the
 slew and the clock spread.
