@@ -5,6 +5,7 @@
 # 12 ps ahead of the top's on average, and left the top's port registers spread over 37.9 ps.
 set slice_pin_window 10            ;# ps behind the latest slice pin
 set port_spread_target 22          ;# ps at the slow corner, against 30
+set port_bulk_share 0.02           ;# earliest port registers left to the early pass
 
 proc clock_arrival_at {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
@@ -57,9 +58,34 @@ proc report_clock_means {label} {
 }
 
 # MASTER SWAPS
-# Each swapped cell is legalized with all others locked, and its nets are routed again.
+# A swap between threshold voltages keeps the cell's footprint and pins, so its wires stay. Any
+# other swapped cell is legalized with all others locked, and its nets are routed again.
+proc same_footprint {old_name new_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $old_name {} old_cell
+  regsub {_ASAP7_75t_[A-Z]+$} $new_name {} new_cell
+  return [expr {$old_cell eq $new_cell}]
+}
+
 proc swap_and_route {swaps label} {
   set block [ord::get_db_block]
+  set resized [dict create]
+  dict for {name master_name} $swaps {
+    set inst [$block findInst $name]
+    if {![same_footprint [[$inst getMaster] getName] $master_name]} {
+      dict set resized $name $master_name
+      continue
+    }
+    puts "eco: $name [[$inst getMaster] getName] -> $master_name"
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    $inst setDoNotTouch $held
+  }
+  if {[dict size $resized] == 0} {
+    puts "eco: $label: [dict size $swaps] threshold voltage swaps, no nets routed again"
+    return
+  }
+  set swaps $resized
   global_route -start_incremental
   set fixed_status [dict create]
   dict for {name master_name} $swaps {
@@ -112,8 +138,8 @@ proc swap_and_route {swaps label} {
 
 # SLICE CLOCK PINS
 # Every slice pin more than the window ahead of the latest one has the buffers that drive it
-# alone moved from LVT to RVT, about 9 ps each at the slow corner. The cells keep their
-# footprints and pins, so their wires stay as routed.
+# alone moved from LVT to RVT, about 9 ps each at the slow corner, past any RVT buffer such as a
+# slice clock delay buffer. The cells keep their footprints and pins, so their wires stay as routed.
 proc balance_slice_clocks {} {
   set block [ord::get_db_block]
   set arrivals {}
@@ -135,8 +161,10 @@ proc balance_slice_clocks {} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![regexp {^(BUF\S+)_ASAP7_75t_L$} [[$driver getMaster] getName] -> cell]} break
-      dict set swaps [$driver getName] ${cell}_ASAP7_75t_R
+      if {$driver eq "" || ![regexp {^(BUF\S+)_ASAP7_75t_([LR])$} [[$driver getMaster] getName] -> cell voltage]} break
+      if {$voltage eq "L"} {
+        dict set swaps [$driver getName] ${cell}_ASAP7_75t_R
+      }
       set net [[$driver findITerm A] getNet]
     }
     puts [format "eco: slice clocks: %s clk at %.1f ps, %.1f ps ahead of the latest" [$slice getName] \
@@ -218,17 +246,26 @@ proc leaf_has_room {change leaf} {
 # PORT REGISTER CLOCKS
 # The latest port registers sit on leaf buffers under the write merge's clock gates and on one
 # BUFx4 leaf 37 ps behind its parent (clkbuf_leaf_262_clk, 577.6 ps in run r21). Each leaf buffer
-# that clocks a port register later than the earliest one by more than the target gets the next
-# faster buffer. At a leaf's few fF a BUFx8 is slower than a BUFx6f (26.5 against 20.7 ps at
-# 5.8 fF in the slow Liberty), and a BUFx16f slower than a BUFx12f, so the steps end at BUFx12f.
+# that clocks a port register later than the bulk by more than the target gets a faster cell.
+# A faster threshold voltage comes first, since it keeps the wires and the parent's load (the
+# drive steps of run r39 slowed their siblings, and the spread grew from 39.1 to 50.9 ps). Then
+# the next faster buffer: at a leaf's few fF a BUFx8 is slower than a BUFx6f (26.5 against
+# 20.7 ps at 5.8 fF in the slow Liberty), and a BUFx16f slower than a BUFx12f, so the steps end
+# at BUFx12f.
 set faster_buffers {BUFx4 BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f}
+set faster_voltages {R L L SL}
 
 proc faster_buffer {master_name} {
-  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master_name -> cell suffix] ||
-      ![dict exists $::faster_buffers $cell]} {
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master_name -> cell voltage]} {
     return ""
   }
-  return [dict get $::faster_buffers $cell]_$suffix
+  if {[dict exists $::faster_voltages $voltage]} {
+    return ${cell}_ASAP7_75t_[dict get $::faster_voltages $voltage]
+  }
+  if {![dict exists $::faster_buffers $cell]} {
+    return ""
+  }
+  return [dict get $::faster_buffers $cell]_ASAP7_75t_$voltage
 }
 
 # Where a leaf buffer is already a BUFx12f, or the leaf is a clock gate, the buffer above it is
@@ -305,7 +342,8 @@ proc balance_port_clocks {label} {
     set arrivals [lsort -real -index 0 $arrivals]
     set earliest [lindex $arrivals 0 0]
     set latest [lindex $arrivals end 0]
-    set bound [expr {$earliest + $::port_spread_target}]
+    set bulk [lindex $arrivals [expr {int($::port_bulk_share * [llength $arrivals])}] 0]
+    set bound [expr {$bulk + $::port_spread_target}]
     set leaves [dict create]
     set unmended 0
     foreach row $arrivals {
@@ -325,7 +363,7 @@ proc balance_port_clocks {label} {
       }
     }
     puts [format "eco: %s pass %d: port registers %.1f to %.1f ps at the slow corner, spread %.1f ps,\
-      latest %s" $label $pass $earliest $latest [expr {$latest - $earliest}] \
+      bulk from %.1f ps, latest %s" $label $pass $earliest $latest [expr {$latest - $earliest}] $bulk \
       [get_full_name [lindex $arrivals end 1]]]
     if {[dict size $leaves] == 0 || $pass == 4} {
       break
@@ -333,51 +371,64 @@ proc balance_port_clocks {label} {
     puts "eco: $label pass $pass: [dict size $leaves] clock buffers to swap, $unmended registers left"
     swap_and_route $leaves ${label}_$pass
   }
-  hold_early_port_clocks $arrivals
+  hold_early_port_clocks $arrivals $label
 }
 
 # EARLY PORT REGISTERS
-# The latest port registers sit on BUFx12f leaves below the write merge's clock gates, which the
-# passes above cannot speed up (43 registers at 572.3 ps, run r27). The earliest sit on BUFx4
-# leaves of the strip's west end (123 registers under 542 ps, run r26). Each LVT leaf buffer
-# that clocks a port register more than the target ahead of the latest one moves to RVT, about
-# 9 ps later at the slow corner. The cells keep their footprints, so their wires stay.
-proc hold_early_port_clocks {arrivals} {
+# The earliest port registers sit on leaves of the strip's east end under the write merge's select
+# registers (17 registers at 687 to 690 ps against a bulk from 695 ps, run r39) and of its west
+# end (123 registers under 542 ps, run r26). Each leaf buffer that clocks a port register more
+# than the target ahead of the latest one gets a slower cell: an LVT or SLVT cell moves one
+# threshold voltage up, about 9 ps at the slow corner, and an RVT BUFx12f becomes a BUFx8, about
+# 5 ps later at a leaf's load. Two passes run, each on a new extraction.
+set slower_voltages {SL L L R}
+set slower_buffers {BUFx12f BUFx8}
+
+proc slower_buffer {master_name} {
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master_name -> cell voltage]} {
+    return ""
+  }
+  if {[dict exists $::slower_voltages $voltage]} {
+    return ${cell}_ASAP7_75t_[dict get $::slower_voltages $voltage]
+  }
+  if {![dict exists $::slower_buffers $cell]} {
+    return ""
+  }
+  return [dict get $::slower_buffers $cell]_ASAP7_75t_$voltage
+}
+
+proc hold_early_port_clocks {arrivals label} {
   set block [ord::get_db_block]
-  set latest [lindex $arrivals end 0]
-  set bound [expr {$latest - $::port_spread_target}]
-  set swaps [dict create]
-  array unset ::leaf_room
-  foreach row $arrivals {
-    lassign $row arrival pin
-    if {$arrival >= $bound} break
-    set db_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    foreach iterm [$db_net getITerms] {
-      set leaf [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF\S+)_ASAP7_75t_L$} [[$leaf getMaster] getName] -> cell] &&
-          [leaf_has_room slower $leaf]} {
-        dict set swaps [$leaf getName] ${cell}_ASAP7_75t_R
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set latest [lindex $arrivals end 0]
+    set bound [expr {$latest - $::port_spread_target}]
+    set swaps [dict create]
+    array unset ::leaf_room
+    foreach row $arrivals {
+      lassign $row arrival pin
+      if {$arrival >= $bound} break
+      set db_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      foreach iterm [$db_net getITerms] {
+        set leaf [$iterm getInst]
+        if {![$iterm isOutputSignal] || [dict exists $swaps [$leaf getName]]} continue
+        set slower [slower_buffer [[$leaf getMaster] getName]]
+        if {$slower ne "" && [leaf_has_room slower $leaf]} {
+          dict set swaps [$leaf getName] $slower
+        }
       }
     }
+    set refused [lsort -unique [lmap key [array names ::leaf_room -glob {slower,*}] {
+      expr {$::leaf_room($key) ? [continue] : [string range $key 7 end]}}]]
+    puts [format "eco: early port registers pass %d: %d leaf buffers under %.1f ps to swap, %d without room: %s" \
+      $pass [dict size $swaps] $bound [llength $refused] $refused]
+    if {[dict size $swaps] == 0} {
+      return
+    }
+    swap_and_route $swaps ${label}_early_$pass
+    extract_routed $::env(BUILD)/eco_clocks.spef
+    set arrivals [lsort -real -index 0 [lmap row $arrivals {
+      list [get_property [lindex $row 1] arrival_max_rise] [lindex $row 1]}]]
+    puts [format "eco: early port registers pass %d: port registers %.1f to %.1f ps at the slow corner, spread %.1f ps" \
+      $pass [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
   }
-  dict for {name master_name} $swaps {
-    set inst [$block findInst $name]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster $master_name]
-    $inst setDoNotTouch $held
-  }
-  set refused [lsort -unique [lmap key [array names ::leaf_room -glob {slower,*}] {
-    expr {$::leaf_room($key) ? [continue] : [string range $key 7 end]}}]]
-  puts [format "eco: early port registers: %d leaf buffers under %.1f ps moved to RVT, %d without room: %s" \
-    [dict size $swaps] $bound [llength $refused] $refused]
-  if {[dict size $swaps] == 0} {
-    return
-  }
-  extract_routed $::env(BUILD)/eco_clocks.spef
-  set times [lmap row $arrivals {get_property [lindex $row 1] arrival_max_rise}]
-  set earliest [tcl::mathfunc::min {*}$times]
-  set latest [tcl::mathfunc::max {*}$times]
-  puts [format "eco: early port registers: port registers %.1f to %.1f ps at the slow corner, spread %.1f ps" \
-    $earliest $latest [expr {$latest - $earliest}]]
 }

@@ -183,6 +183,73 @@ foreach slice [$block getInsts] {
     }
   }
 }
+# SLICE CLOCK DELAY
+# The tree reached u_slice6 and u_slice7 about 33 ps ahead of the latest slice pin at the slow
+# corner (run r39), more than a threshold voltage swap of their pin buffers can take up, and left
+# the slices' registers 12.3 ps ahead of the top's on average. A slice pin more than the window
+# ahead of the latest gets a BUFx12f beside its pin buffer, about 20 ps. This runs ahead of the
+# repair, so that hold repair sees the later slice clock.
+set slice_delay_window 20.0       ;# ps at the slow corner
+set slice_delay_cell BUFx12f_ASAP7_75t_R
+set slice_pins {}
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] eq "rfc_slice"} {
+    lappend slice_pins [list [get_property [get_pins [$slice getName]/clk] arrival_max_rise] $slice]
+  }
+}
+set latest_slice_pin [tcl::mathfunc::max {*}[lmap row $slice_pins {lindex $row 0}]]
+set delay_buffers {}
+foreach row $slice_pins {
+  lassign $row arrival slice
+  if {$arrival >= $latest_slice_pin - $slice_delay_window} continue
+  set clock_net [[$slice findITerm clk] getNet]
+  set pin_buffer ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin_buffer [$iterm getInst]
+    }
+  }
+  lassign [$pin_buffer getLocation] x y
+  set held [$pin_buffer isDoNotTouch]
+  $pin_buffer setDoNotTouch 0
+  insert_buffer -net [get_nets [$clock_net getName]] -buffer_cell $slice_delay_cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slice_clock_delay -net_name slice_clock_delay_net
+  $pin_buffer setDoNotTouch $held
+  set buffer ""
+  foreach iterm [[[$slice findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setSigType CLOCK
+      dict set clamp_nets [$net getName] $net
+    }
+  }
+  lappend delay_buffers $buffer
+  puts [format "eco: slice clock delay: %s clk at %.1f ps, %.1f ps ahead of the latest, %s added" \
+    [$slice getName] $arrival [expr {$latest_slice_pin - $arrival}] [$buffer getName]]
+}
+if {[llength $delay_buffers] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $delay_buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach buffer $delay_buffers {
+    $buffer setPlacementStatus FIRM
+  }
+}
+
 foreach net [dict values $clamp_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -193,7 +260,8 @@ set clamp_report $::env(BUILD)/eco_clamps_drc.rpt
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $clamp_report -verbose 1
 puts "eco: $moved_clamps clamps moved to their pins with $followed_buffers held buffers behind them,\
-  $unmoved_cells cells without a free site, [dict size $clamp_nets] nets routed again,\
+  $unmoved_cells cells without a free site, [llength $delay_buffers] slice clock delay buffers,\
+  [dict size $clamp_nets] nets routed again,\
   [route_violations $clamp_report] router violations"
 
 # The scan_en tree below its root is released for the repair. The tree builder moved clock
@@ -235,7 +303,7 @@ set report $::env(BUILD)/eco_drc.rpt
 file delete -force $report
 if {[repair_routed $setup_margin $hold_margin]} {
   source $flow_dir/rfc_top/last_slews.tcl
-  fix_last_slews
+  fix_last_slews slews 3
 
   # CLOCK BALANCE
   # The clock moves follow the repair, which they would otherwise send elsewhere (run r27).
@@ -245,6 +313,10 @@ if {[repair_routed $setup_margin $hold_margin]} {
   balance_port_clocks port_clocks
   source $flow_dir/rfc_top/last_setup.tcl
   fix_last_setup
+
+  # The clock and setup moves can leave a few slews over the target again (scan_out_7_clamp23281/A
+  # at 169 ps, run r40), so one more slews pass follows them.
+  fix_last_slews final_slews 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

@@ -5,9 +5,11 @@
 # scan_en tree and the clamps are not the repair's to size. Each driver of a pin over the target
 # at the slow corner is swapped for the smallest cell of its kind and threshold voltage with at
 # least three times its drive, or gets a buffer halfway to its loads where it is already the
-# strongest. The new and resized cells are legalized with every other cell locked, and their
-# nets are routed again. Up to three passes run, each on a new extraction.
+# strongest or its wire is long. The new and resized cells are legalized with every other cell
+# locked, and their nets are routed again. Each pass runs on a new extraction.
 set slew_target 150               ;# ps, against the SDC's 160
+set split_span 100.0              ;# um of pin span, beyond which a net is split rather than its driver swapped
+set band_fill_most 0.9            ;# share of a band's area that swaps may fill
 set drive_ladders {
   BUF {2 3 4f 5 6f 8 10 12f 16f 24}
   INV {1 2 3 4 5 6 8 11 13}
@@ -49,14 +51,107 @@ proc slow_pins {target} {
   return [lsort -unique $pins]
 }
 
-proc fix_last_slews {} {
+# BANDS
+# The clamp and transit bands are closed regions, and hold repair fills some of them (896 hold
+# buffers filled u_slice6's band, run r39). A swap in a band is made only while the band stays
+# under the fill share, and a net split never puts its buffer inside a band.
+proc band_fill {group} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set used 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [list $used [expr {double([$box dx]) * [$box dy]}]]
+}
+
+proc outside_bands {x y toward_y} {
+  set row_height [ord::microns_to_dbu 0.27]
+  foreach group [[ord::get_db_block] getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$toward_y >= ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] + $row_height}]
+      } else {
+        set y [expr {[$box yMin] - $row_height}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# LEGALIZATION
+# The legalizer names the cells that it could not place. Only their swaps are taken back, and it
+# runs again. Where it names none of them, the swaps in bands and then all are taken back.
+proc legalize_placement {} {
+  detailed_placement
+}
+
+proc take_back {block old_masters names} {
+  set restored 0
+  foreach name $names {
+    if {![dict exists $old_masters $name]} continue
+    set driver [$block findInst $name]
+    set old_master [dict get $old_masters $name]
+    if {[$driver getMaster] eq $old_master} continue
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster $old_master
+    $driver setDoNotTouch $held
+    incr restored
+  }
+  return $restored
+}
+
+proc legalize_swaps {block old_masters step} {
+  set log $::env(BUILD)/eco_legalize.log
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {tee -file $log legalize_placement}]} {
+      return
+    }
+    set channel [open $log]
+    set names [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} [read $channel]]
+    close $channel
+    set failed [lmap {match name} $names {set name}]
+    set restored [take_back $block $old_masters $failed]
+    puts "eco: $step: legalization failed on [llength $failed] cells, $restored swaps taken back"
+    if {$restored == 0} break
+  }
+  foreach scope {band all} {
+    set names [dict keys $old_masters]
+    if {$scope eq "band"} {
+      set names [lmap name $names {expr {[[$block findInst $name] getGroup] eq "NULL" ? [continue] : $name}}]
+    }
+    set restored [take_back $block $old_masters $names]
+    puts "eco: $step: legalization failed, $restored swaps taken back ($scope)"
+    if {![catch {legalize_placement}]} {
+      return
+    }
+  }
+  error "eco: $step: legalization failed with every swap taken back"
+}
+
+proc pin_span {db_net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc fix_last_slews {label passes} {
   set block [ord::get_db_block]
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    extract_routed $::env(BUILD)/eco_slews.spef
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    extract_routed $::env(BUILD)/eco_$label.spef
     set pins [slow_pins $::slew_target]
     set drivers [dict create]
     set split_nets [dict create]
     set unmended {}
+    set band_area [dict create]
     foreach name $pins {
       set pin [get_pins -quiet $name]
       if {[llength $pin] == 0} {
@@ -73,15 +168,38 @@ proc fix_last_slews {} {
       }
       if {$driver eq "" || [$db_net getSigType] eq "CLOCK"} {
         lappend unmended $name
-      } elseif {[stronger_master [[$driver getMaster] getName]] ne ""} {
-        dict set drivers [$driver getName] $driver
-      } elseif {![$db_net isDoNotTouch] && [[$driver getMaster] getType] eq "CORE"} {
+        continue
+      }
+      if {[dict exists $drivers [$driver getName]] || [dict exists $split_nets [$db_net getName]]} continue
+      set splittable [expr {![$db_net isDoNotTouch] && [[$driver getMaster] getType] eq "CORE"}]
+      set stronger [stronger_master [[$driver getMaster] getName]]
+
+      # Room in the driver's band
+      set group [$driver getGroup]
+      set room 1
+      if {$stronger ne "" && $group ne "NULL"} {
+        if {![dict exists $band_area [$group getName]]} {
+          dict set band_area [$group getName] [band_fill $group]
+        }
+        lassign [dict get $band_area [$group getName]] used area
+        set master [[ord::get_db] findMaster $stronger]
+        set grown [expr {double([$master getWidth] - [[$driver getMaster] getWidth]) * [$master getHeight]}]
+        if {$used + $grown > $::band_fill_most * $area} {
+          set room 0
+        } else {
+          dict set band_area [$group getName] [list [expr {$used + $grown}] $area]
+        }
+      }
+
+      if {$splittable && ($stronger eq "" || !$room || [pin_span $db_net] > $::split_span)} {
         dict set split_nets [$db_net getName] [list $db_net $driver $output [get_nets -of_objects $pin]]
+      } elseif {$stronger ne "" && $room} {
+        dict set drivers [$driver getName] $driver
       } else {
         lappend unmended $name
       }
     }
-    puts "eco: slews pass $pass: [llength $pins] pins over $::slew_target ps at the slow corner,\
+    puts "eco: $label pass $pass: [llength $pins] pins over $::slew_target ps at the slow corner,\
       [dict size $drivers] drivers to swap, [dict size $split_nets] nets to split,\
       [llength $unmended] pins left: $unmended"
     if {[dict size $drivers] + [dict size $split_nets] == 0} {
@@ -105,7 +223,9 @@ proc fix_last_slews {} {
       $driver setDoNotTouch $held
     }
 
-    # A driver that is already the strongest of its kind gets a buffer halfway to its loads.
+    # SPLITS
+    # The buffer goes halfway between the driver and the mean of its loads, or just outside the
+    # band that this point falls in.
     set movable $drivers
     foreach {net_name entry} $split_nets {
       lassign $entry db_net driver output sta_net
@@ -120,8 +240,11 @@ proc fix_last_slews {} {
         incr load_y $y
         incr loads
       }
-      set x [ord::dbu_to_microns [expr {($driver_x + $load_x / $loads) / 2}]]
-      set y [ord::dbu_to_microns [expr {($driver_y + $load_y / $loads) / 2}]]
+      set load_x [expr {$load_x / $loads}]
+      set load_y [expr {$load_y / $loads}]
+      lassign [outside_bands [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}] $load_y] x y
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
       regexp {_(ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> suffix
       set held [$driver isDoNotTouch]
       $driver setDoNotTouch 0
@@ -144,26 +267,7 @@ proc fix_last_slews {} {
         lappend locked $inst
       }
     }
-    # A band can be full, so a larger cell in it may find no site. The swaps are then taken back,
-    # first those of the cells in a band and then all, until the legalizer places every cell.
-    foreach scope {band all} {
-      if {![catch {detailed_placement} message]} break
-      set restored 0
-      dict for {name old_master} $old_masters {
-        set driver [$block findInst $name]
-        if {$scope eq "band" && [$driver getGroup] eq "NULL"} continue
-        if {[$driver getMaster] eq $old_master} continue
-        set held [$driver isDoNotTouch]
-        $driver setDoNotTouch 0
-        $driver swapMaster $old_master
-        $driver setDoNotTouch $held
-        incr restored
-      }
-      puts "eco: slews pass $pass: legalization failed, $restored swaps taken back ($scope)"
-      if {$scope eq "all" && [catch {detailed_placement} message]} {
-        error "eco: slews pass $pass: legalization failed with every swap taken back: $message"
-      }
-    }
+    legalize_swaps $block $old_masters "$label pass $pass"
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
@@ -185,9 +289,9 @@ proc fix_last_slews {} {
       }
     }
     global_route -end_incremental
-    set report $::env(BUILD)/eco_slews_drc.rpt
+    set report $::env(BUILD)/eco_${label}_drc.rpt
     detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
       -output_drc $report -verbose 1
-    puts "eco: slews pass $pass: [dict size $nets] nets routed again, [route_violations $report] router violations"
+    puts "eco: $label pass $pass: [dict size $nets] nets routed again, [route_violations $report] router violations"
   }
 }
