@@ -315,8 +315,9 @@ if {[repair_routed $setup_margin $hold_margin]} {
   fix_last_setup
 
   # The clock and setup moves can leave a few slews over the target again (scan_out_7_clamp23281/A
-  # at 169 ps, run r40), so one more slews pass follows them.
-  fix_last_slews final_slews 1
+  # at 169 ps, run r40), so two more slews passes follow them. One left a split buffer over the
+  # limit (rebuffer13114/A at 163 ps, run r41), which the second makes stronger.
+  fix_last_slews final_slews 2
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
