@@ -432,3 +432,13 @@ proc hold_early_port_clocks {arrivals label} {
       $pass [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
   }
 }
+
+# Four early leaves under the write merge's data gates had no hold room in the early passes and
+# had it after the setup moves (run r42), where they kept the spread at 30.8 ps at TT. The early
+# pass therefore runs once more after those moves.
+proc hold_early_port_clocks_again {label} {
+  set clock_pins [port_register_clock_pins]
+  extract_routed $::env(BUILD)/eco_clocks.spef
+  set arrivals [lsort -real -index 0 [lmap pin $clock_pins {list [get_property $pin arrival_max_rise] $pin}]]
+  hold_early_port_clocks $arrivals $label
+}

@@ -313,6 +313,7 @@ if {[repair_routed $setup_margin $hold_margin]} {
   balance_port_clocks port_clocks
   source $flow_dir/rfc_top/last_setup.tcl
   fix_last_setup
+  hold_early_port_clocks_again port_clocks_last
 
   # The clock and setup moves can leave a few slews over the target again (scan_out_7_clamp23281/A
   # at 169 ps, run r40), so two more slews passes follow them. One left a split buffer over the
