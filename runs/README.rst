@@ -88,6 +88,42 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r43
+     - r42 with the early port-register pass again after the setup moves; top sign-off with
+       ``--record``, own checks, gate-level runs (``r40_r43_top_eco.rst``)
+     - +8.0 (sign-off, SS); flat +7.8
+     - 0
+     - +5.3 (FF)
+     - r39's route
+     - 0 (router); 859 M4.W.3 at the top, all on SRAM pins
+     - 584.5 x 245.2 um
+   * - r42
+     - r41 with two slews passes after the clock moves; top sign-off OPEN on the DRC ``tool:`` row,
+       own checks (clock spread 30.75 ps at TT fails) (``r40_r43_top_eco.rst``)
+     - +8.0 (sign-off, SS); flat +7.8
+     - 0
+     - +5.3 (FF)
+     - r39's route
+     - 0 (router); 859 M4.W.3 at the top, all on SRAM pins
+     - 584.5 x 245.2 um
+   * - r41
+     - ``make signoff`` on the new ECO stage: slice sign-off PASS, top sign-off stopped after one
+       slew pin at 160.8 ps (``r40_r43_top_eco.rst``)
+     - ECO +10.2
+     - 0
+     - ECO +5.4 (FF)
+     - r39's route
+     - 0 (router)
+     - 584.5 x 245.2 um
+   * - r40
+     - ECO stage on run r39's route: slice clock delay, threshold-voltage port-clock balance, slew
+       swaps kept out of full bands (``r40_r43_top_eco.rst``)
+     - ECO +10.1
+     - 0
+     - ECO +5.4 (FF)
+     - r39's route
+     - 0 (router)
+     - 584.5 x 245.2 um
    * - r39
      - top from the mended RTL with release 1.0's register places as the placement's start, ECO stage
        with fallbacks for full clamp bands, sign-off (top FAIL on slew and the recorded cell area, DRC
@@ -317,6 +353,7 @@ The layout pictures are ``rfc_slice_place.png`` (run r02), ``rfc_top_place.png``
 only, since the picture is too coarse to draw the top's cells), the routed layouts ``rfc_slice_final.png``
 (run r13) and ``rfc_top_final.png`` (runs r21 and r26, the same layout), ``rfc_top_release.png``
 (run r33, the release layout, with its bumps by rail; ``scripts/top_picture.py``), ``rfc_top_r39.png``
-(run r39, the layout of the mended RTL, drawn the same way), and ``rfc_top_congestion.png``, the gcell edges that global
+(run r39, the layout of the mended RTL, drawn the same way), ``rfc_top_r43.png`` (run r43, its layout after
+the new ECO stage), and ``rfc_top_congestion.png``, the gcell edges that global
 routing left over their adjusted capacity in run r14 (``scripts/congestion_picture.py``).
 ``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.
