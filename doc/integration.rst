@@ -23,7 +23,7 @@ checkout of commit cfbc55e built with ``make release THREADS=12``.
 After release 1.0 the top's RTL was mended in four places, which the interface now states: the register
 port's handshake after a core reset, the STATUS idle bits, which wait for the write merge, the AXI error
 count, which takes only responses for entries in use, and the ARM bit at a frame start. The ports are
-unchanged. The top's layout of that RTL (run r39) is described in the README, and its views have not been
+unchanged. The top's layout of that RTL (run r43) is described in the README, and its views have not been
 released; the views and figures of these notes are release 1.0's.
 
 Outline and orientation

@@ -432,21 +432,23 @@ register-port interface at the west end of the north strip.
 
 The routed tree does not keep that balance by itself. It reached the eight
 slice pins 47 ps apart at SS, and its leaves spread the top's port registers
-over 37.9 ps (run r21). After the routed repair, the ECO stage therefore moves
-the buffers that drive an early slice pin alone from LVT to RVT, gives the
-leaves of late port registers faster buffers, and moves the leaves of early
-port registers to RVT. Each leaf moves only where the paths through its
-registers keep their setup and hold margin (``flow/rfc_top/clock_balance.tcl``,
-``runs/r27_r31_clock_balance.rst``). On the release layout the port registers
-then spread over 25.5 ps at SS, 26.5 ps at TT and 29.8 ps at FF, and the mean
-arrivals of the two levels' registers lie 2.5 ps apart at SS and 0.3 ps at FF
-(run r33, ``runs/release_1_0.rst``). On the layout of the mended RTL (run r39)
-the tree reached the slice pins from 434.6 to 466.2 ps at SS and the ECO
-stage left the port registers over 38.6 ps in its own extraction
-(``runs/r35_r39_top_mends.rst``).
+over 37.9 ps (run r21). The ECO stage therefore balances the clock in three
+steps (``flow/rfc_top/clock_balance.tcl``). Ahead of the routed repair, a slice
+pin more than 20 ps ahead of the latest one gets a BUFx12f beside its pin buffer,
+so that hold repair sees the later clock. After the repair, the buffers that
+drive an early slice pin alone move from LVT to RVT, the leaves of late port
+registers get a faster threshold voltage and then a faster buffer, and the
+leaves of early port registers get a slower threshold voltage and then a
+smaller buffer. Each leaf moves only where the paths through its registers keep
+their setup and hold margin (``runs/r27_r31_clock_balance.rst``,
+``runs/r40_r43_top_eco.rst``). On the release layout the port registers spread
+over 25.5 ps at SS, 26.5 ps at TT and 29.8 ps at FF, and the mean arrivals of
+the two levels' registers lie 2.5 ps apart at SS (run r33,
+``runs/release_1_0.rst``). On the layout of the mended RTL they spread over
+25.4 ps at SS, 26.5 ps at TT and 27.4 ps at FF, and the two levels' means lie 5.3 ps apart at SS (run r43).
 
 The insertion delay at the top's registers is about 560 ps at SS in release
-1.0 and 663 ps in run r39. It is set by
+1.0 and 661 ps in run r43. It is set by
 the slices: their own tree takes about 190 ps from the clock pin (the view's
 clock tree paths at SS), and the top's tree takes 300 to 340 ps to reach the
 eight pins across the die, in seven buffer stages of 30 to 55 ps each on the
