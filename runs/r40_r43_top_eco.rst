@@ -71,7 +71,7 @@ are equal up to the steps that they add. Run r43's stage log (flow's extraction)
       slice registers by the view 655.1 ps, difference 5.6 ps
 
 The repair on extracted wires ran 46 rounds and kept 27 of them in runs r40 to r43. In run r39 it ended
-in its third round, on a legalization stop (``Round 3 undone: DPL-0038``), with 8,102 pins at or
+in its third round, which a legalization failure stopped, with 8,102 pins at or
 over its own limits; in runs r40 to r43 it ended with about 5,400. We did not find why run r39's third
 round stopped and the later runs' did not; the four clock buffers added ahead of the repair are the
 only change before it.
