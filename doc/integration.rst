@@ -21,8 +21,9 @@ measured figure names the run that made it. The release figures are those of run
 checkout of commit cfbc55e built with ``make release THREADS=12``.
 
 After release 1.0 the top's RTL was mended in four places, which the interface now states: the register
-port's handshake after a core reset, the STATUS idle bits, which wait for the write merge, the AXI error
-count, which takes only responses for entries in use, and the ARM bit at a frame start. The ports are
+port's handshake after a core reset, the STATUS idle bits, which wait until the write merge has passed
+the slice's writes on to the AXI port's registers, the AXI error count, which takes only responses for
+entries in use, and the ARM bit at a frame start. The ports are
 unchanged. The top's layout of that RTL (run r43) is described in the README, and its views have not been
 released; the views and figures of these notes are release 1.0's.
 
@@ -226,8 +227,8 @@ apart.
    * - 0x008
      - STATUS
      - RO
-     - [7:0] idle of slice 7 to 0, with none of its writes left in the write merge. [8]
-       ``slices_on``. [9], [10] context 0 or 1 waits for a frame start
+     - [7:0] idle of slice 7 to 0, once the write merge has passed every write of the slice to
+       the address stage and the W register. [8] ``slices_on``. [9], [10] context 0 or 1 waits for a frame start
    * - 0x00C
      - SHARE
      - RW
@@ -302,9 +303,10 @@ Power-down:
      - a slice with an open tile never becomes idle
    * - 2
      - Read STATUS until bits [7:0] are all 1
-     - start 16 ``clk`` cycles at least after the last block. A stalled AXI port holds the
-       bits at 0 until it takes the slice's writes
-     - every slice idle, and every write handed to the AXI port
+     - start 16 ``clk`` cycles at least after the last block. A stalled AXI port holds a bit
+       at 0 while the write merge still holds writes of its slice
+     - every slice idle, every write passed to the address stage and the W register; those
+       writes finish in ``func_off``
    * - 3
      - Write CTRL = 1
      - clamps and ``slices_on`` at W+1, readies low from W+2

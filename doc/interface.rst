@@ -457,7 +457,9 @@ writes to them and to read-only registers are ignored. Unused bits read 0.
      - STATUS
      - RO
      - [7:0] idle of slice 7 to 0, 1 once neither the slice nor the write
-       merge holds a block, tile or write of it. [8] ``slices_on``. [9] context 0 waits
+       merge holds a block, tile or write of it. A write that has reached the
+       address stage or the AW and W registers no longer counts, since the
+       slice reset does not clear those registers. [8] ``slices_on``. [9] context 0 waits
        for a frame start. [10] context 1 waits. [14:11] context 0 frame
        number F. [18:15] context 1 frame number F
    * - 0x00C
@@ -774,8 +776,10 @@ Power-down:
 #. Stop both ingest ports at a point where all tiles started are complete.
    A slice with an open tile does not become idle.
 #. At least 16 ``clk`` cycles after the last block, read STATUS until bits
-   [7:0] are all 1. A bit stays 0 until the AXI port has taken every write of
-   its slice, so a stalled AXI port holds the power-down at this step.
+   [7:0] are all 1. A bit stays 0 until the write merge has passed every write
+   of its slice to the address stage and the W register, so a stalled AXI port
+   holds the power-down at this step while the merge still holds writes of the
+   slice. The writes already passed on finish in ``func_off``.
 #. Write CTRL = 1 to set the clamps. The ports stop being ready.
 #. Write CTRL = 3 to assert the slice reset.
 #. The board regulator switches VDD_SW off.

@@ -2246,7 +2246,9 @@ module rfc_tb;
     check_stalled_power_down();
   endtask
 
-  // Slice k may read idle only once the AXI port has taken every write of its tiles.
+  // Slice k may read idle only once the AXI port has taken every write of its tiles. This is
+  // stricter than the interface, under which a slice reads idle once its last write has reached
+  // the address stage and the W register; it holds here because the readies stay high once raised.
   function automatic void check_idle_bits(logic [7:0] idle, string when);
     foreach (tiles[key])
       if (idle[tiles[key].tile_x % 8] && tiles[key].writes_seen < tiles[key].writes_total)
