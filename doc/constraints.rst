@@ -45,7 +45,7 @@ File                              Level     Contents
 ``rfc_slice_ports.sdc``           slice     drivers, loads, design rules, port budgets
 ================================= ========= =========================================
 
-Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. We limit the transition
+Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. The transition is limited
 to 160 ps and the fanout to 32 on the whole design at both levels. The transition limit sits
 in the middle of the Liberty tables (which end at 320 ps) and below the SRAM's own 227 ps
 pin limit. It is not a clock-path limit, and the clock slew is held by the sign-off clock
@@ -84,7 +84,7 @@ Slice budgets
 The slice budgets follow from the top. A block leaves the router's broadcast register in
 the north strip at E1 and must be in the slice input register at E2, so the flight takes
 the whole cycle and has no logic in it. Every slice output comes from a register and passes
-one AND2 clamp on its way to a register in the north strip. We split each of these cycles at
+one AND2 clamp on its way to a register in the north strip. Each of these cycles is split at
 the slice pin.
 
 ======================== ========== ========================================== ==========

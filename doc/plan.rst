@@ -130,7 +130,7 @@ counts as leaving). The loop for one credit:
      - earliest launch that uses the returned credit
 
 The loop is five cycles, so five credits sustain one block per cycle on one
-slice. We keep six credits and six queue entries per port. The sixth lets a
+slice. Each port has six credits and six queue entries. The sixth lets a
 port keep its full rate across one cycle in which the arbiter serves the other
 port, because the block waits in the queue while the router goes on
 launching. A queue cannot overflow, since no more blocks can be between the
@@ -519,13 +519,13 @@ Slice outline
 
 The banks set the slice's lower half. A ``fakeram_256x64`` is 16.72 x 42.00 um
 in the kit's LEF, and all of its 139 signal and clock pins lie on its west
-edge on M4. We place the banks along the south edge as two mirrored pairs, the
+edge on M4. The banks stand along the south edge as two mirrored pairs, the
 western bank of each pair MY (pins facing east) and the eastern bank R0, with
 a pin channel between them.
 
 * The channel faces 2 x 139 = 278 pins. Leaving northwards on M3 (0.036 um
   pitch) and M5 (0.048 um pitch), about 48.6 tracks per um, they need 5.7 um.
-  We keep 8.0 um.
+  The channel is 8.0 um.
 * The channel is a placement blockage. Tap insertion leaves rows shorter than
   14 um beside a macro without taps, so cells are not placed there.
 * A pair is 16.72 + 8.00 + 16.72 = 41.44 um wide. It stands in a corner of
@@ -910,7 +910,7 @@ workload's power without the 1.25 factor.
 
 Each bank is counted at the SRAM Liberty's 2.82 mW at 1 GHz, which is 2 x
 1.345 pJ of clock energy a cycle (2.69 mW) and 0.129 mW of leakage. That is
-above the requirements' 2.5 mW, and we count no further macro power on top of
+above the requirements' 2.5 mW, and no further macro power is counted on top of
 it. The clock energy has no enable condition, so a bank draws it in all
 cycles. A slice's banks draw 11.3 mW and the design's 32 banks 90.2 mW. The
 Liberty is abstract and typical-only, so all IR figures that include the

@@ -195,13 +195,13 @@ which needs the tile itself, so the port hangs.
 
 A frame with a missing block hangs the port in the same way. It never
 completes, so the first block of the frame two later waits at the router until
-``rst_n``, while the frame in between still starts and completes. We keep this
+``rst_n``, while the frame in between still starts and completes. The design keeps this
 as a known open case (Inhambane-RFC interface, section Known limits).
 
 Answers across a frame start. A tile of the newest frame released in the window
 answers released, and after the next frame starts it answers not released again
 until the retiring frame completes, because the retiring frame keeps only its
-base row (``CHECK_MONOTONIC``). We keep the planned bitmap, since the answer
+base row (``CHECK_MONOTONIC``). The design keeps the planned bitmap, since the answer
 stays safe and becomes released again when the frame completes. The interface
 must say that an answer for a retiring frame can go back to not released.
 
@@ -210,7 +210,7 @@ reopens the tile, and the slot stays until the purge at the next frame of its
 parity, so it holds one of the share through the next frame as well. With the
 context at its share, a new tile's first block then waits in front of the
 blocks that would finish an open tile, and the port hangs
-(``STALE_SLOT_OUTSIDE_LIMIT``). We keep the design and state the limit as:
+(``STALE_SLOT_OUTSIDE_LIMIT``). The design stays, and the limit is stated as:
 open tiles per slice and context, counting each duplicate block as an open tile
 until the next frame of its parity starts, at most the share.
 

@@ -57,8 +57,8 @@ of the strip, which lies 50 um from the nearest VSS bump::
 
     fail drop/VSS: 2.8594 % (at most 2.1), 20 mV at u_merge.g_w_quarter[0].data[46]$_DFF_P_ (554.445, 243)
 
-We redrew M9 and its vias to M8 on run r21's routed layout with a scratch script, ran the
-sign-off command's grid and ir checks on each variant, and the own analysis on the bump plans.
+M9 and its vias to M8 were redrawn on run r21's routed layout by a scratch script, and the
+sign-off command's grid and ir checks ran on each variant, and the own analysis on the bump plans.
 Redrawn at the old pitch, the layout gave the same 2.8594% as run r21.
 
 .. list-table::

@@ -11,7 +11,7 @@ All runs use 12 threads on this 15-core machine.
 Causes
 ------
 
-We read the paths, the slew violators and the cells of each band on run r39's final database.
+The paths, the slew violators and the cells of each band were read on run r39's final database.
 
 * Slew. All 84 pins sit on drivers in the clamp and transit bands: the ``scan_out`` clamp buffers
   (BUFx4 on 140 to 210 um of wire, 627 ps at the far end), clamp AND2x2 cells on 90 to 130 um, an
@@ -72,8 +72,8 @@ are equal up to the steps that they add. Run r43's stage log (flow's extraction)
 
 The repair on extracted wires ran 46 rounds and kept 27 of them in runs r40 to r43. In run r39 it ended
 in its third round, which a legalization failure stopped, with 8,102 pins at or
-over its own limits; in runs r40 to r43 it ended with about 5,400. We did not find why run r39's third
-round stopped and the later runs' did not; the four clock buffers added ahead of the repair are the
+over its own limits; in runs r40 to r43 it ended with about 5,400. Why run r39's third round failed
+legalization and the later runs' rounds did not was not found; the four clock buffers added ahead of the repair are the
 only change before it.
 
 The latest port registers stay on the AW channel's gated leaf (``u_merge.axi_awcache[2]``), which
@@ -82,8 +82,8 @@ four early leaves under the write merge's data gates had too little hold room in
 passes, and the project's clock check then measured the spread at 29.7 ps at SS, 30.75 ps at TT
 and 29.5 ps at FF. On run r42's final layout the same leaves had 11 to 21 ps of hold room at FF,
 and an RVT swap of the four in the timer (the cells keep their footprints, so the parasitics
-stand) gave 23.2, 26.6 and 27.6 ps. We did not find which step between the early passes and the
-end gave them the room. Run r43 runs the early pass once more at the end, which moves those four.
+stand) gave 23.2, 26.6 and 27.6 ps. Which step between the early passes and the end gave them
+the room was not found. Run r43 runs the early pass once more at the end, which moves those four.
 
 Run r41 left one pin over the limit at sign-off, ``rebuffer13114/A`` at 160.8 ps, behind a split
 buffer that the single last pass had placed between loads on both sides; its sign-off was stopped
