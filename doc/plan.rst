@@ -880,8 +880,8 @@ IR drop
 
 The requirements allow a static drop of 3% on VDD and on VDD_SW at 1.25 times
 the peak workload's power. Static drop scales with current, so that is 3% /
-1.25 = 2.4% at the peak power itself. The drops of the two levels add, and we
-share them out:
+1.25 = 2.4% at the peak power itself. The drops of the two levels add, and are
+shared out so:
 
 .. list-table::
    :header-rows: 1
