@@ -14,23 +14,16 @@ idles, and every slice output is clamped in the top.
 What is seen at the ports and registers is specified in the Inhambane-RFC interface, and the
 structure and its margins in the Inhambane-RFC specification.
 
-Release 1.0 is not signed off. The slice passes sign-off. The top ends SIGNOFF OPEN with DRC as
+Release 1.1 is not signed off. The slice passes sign-off. The top ends SIGNOFF OPEN with DRC as
 the one open check of the sign-off command, because the command does not draw the SRAMs inside
 the slice (section SRAMs), and every project check passes (section Release figures). Every
-measured figure names the run that made it. The release figures are those of run r33, a clean
-checkout of commit cfbc55e built with ``make release THREADS=12``.
-
-After release 1.0 the top's RTL was mended in four places, which the interface now states: the register
-port's handshake after a core reset, the STATUS idle bits, which wait until the write merge has passed
-the slice's writes on to the AXI port's registers, the AXI error count, which takes only responses for
-entries in use, and the ARM bit at a frame start. The ports are
-unchanged. The top's layout of that RTL (run r43) is described in the README, and its views have not been
-released; the views and figures of these notes are release 1.0's.
+measured figure names the run that made it. The release figures are those of run r44, a clean
+checkout of commit b367d56 built with ``make release`` at its defaults.
 
 Outline and orientation
 =======================
 
-The die is 584.496 x 245.160 um (143,295 um2, aspect 2.384, floorplan check of run r33), with
+The die is 584.496 x 245.160 um (143,295 um2, aspect 2.384, floorplan check of run r44), with
 its origin at the lower left corner and the core filling it (``flow/rfc_top/floorplan.tcl``).
 The long side faces north, where the codec cluster and the fabric sit. Every signal pin is on
 the north or the west edge, and the pin orders below hold for the block placed R0.
@@ -54,7 +47,7 @@ merge. Each slice is 134.352 x 95.040 um.
      - (12.096, 0), (158.112, 0), (304.128, 0), (450.144, 0)
 
 The channels are 11.664 um wide between the slices of a row and 11.880 um high between the
-rows (run r33). The top routes signals on M1 to M7 and the slices on M1 to M5. M8 and M9 carry
+rows (run r44). The top routes signals on M1 to M7 and the slices on M1 to M5. M8 and M9 carry
 VDD, VSS and VDD_SW over the whole die in 1.6 um straps, three to a 10 um set, and the block
 routes no signal on them.
 
@@ -149,7 +142,7 @@ VDD_SW.
 Every M9 strap set is centred on a bump column, so a VSS bump has one VSS strap under its pad
 and every other bump two straps of its rail. The power grid script writes four feed points 4 um
 apart on each such strap, 360 in all, and the sign-off configuration reads a committed copy
-(``signoff/rfc_top.sources.toml``), which matched the built file in runs r26 and r33. The currents were
+(``signoff/rfc_top.sources.toml``), which matched the built file in run r44. The currents were
 read at 0.7 V on run r21's layout, which run r26 signed off (run r22). They include the SRAM power
 estimate (section SRAMs).
 
@@ -200,7 +193,7 @@ instantiates, and no tool is to insert isolation for them.
   output, one enable source for each slice, 1,760 clamps, slice supplies on VDD_SW and VSS).
 
 The clamp simulation forces every slice output unknown on the final netlist in ``func_off``. In
-run r33 it read 7,558 output samples and found none unknown.
+run r44 it read 7,558 output samples and found none unknown.
 
 Power-up and power-down of VDD_SW
 =================================
@@ -375,40 +368,43 @@ The clock figures, each from the run named, are these:
      - Value
      - Run
    * - ``clk`` at the top's 1,534 port registers, functional modes, SS
-     - 549.5 to 575.0 ps
-     - r33
+     - 689.5 to 714.9 ps
+     - r44
    * - spread of the same at SS, TT and FF (at most 30 ps)
-     - 25.5, 26.5, 29.8 ps
-     - r33
+     - 25.4, 26.5, 27.4 ps
+     - r44
    * - ``clk``, mean arrival (midway between early and late) over the top's 16,745 registers, SS
        and FF
-     - 519.4 ps, 331.8 ps
-     - r33
+     - 655.9 ps, 400.1 ps
+     - r44
    * - ``clk``, the same over the slices' 57,072 registers, SS and FF
-     - 516.9 ps, 332.1 ps
-     - r33
+     - 650.6 ps, 399.1 ps
+     - r44
    * - worst slew in the clock tree, SS
-     - 63.4 ps
-     - r33
+     - 68.3 ps
+     - r44
    * - ``reg_clk`` at its 79 port registers, SS
-     - 81.2 to 82.4 ps
-     - r33
+     - 80.2 to 81.3 ps
+     - r44
    * - ``reg_clk`` spread at its port registers
-     - 1.1 ps
-     - r33
+     - 1.2 ps
+     - r44
 
-The ECO stage sets this balance after the routed repair: it moves the buffers that drive an
-early slice ``clk`` pin alone to RVT, gives late port registers faster leaves and moves the
-leaves of early ones to RVT (``flow/rfc_top/clock_balance.tcl``). The clock figures come from
+The ECO stage sets this balance. Ahead of the routed repair it adds an RVT buffer beside the pin
+buffer of each slice ``clk`` pin that arrives more than 20 ps ahead of the latest, so that hold
+repair sees the later clock. After the repair it moves the buffers that drive an early slice
+``clk`` pin alone to RVT, makes the leaves of late port registers faster by threshold voltage
+first and by drive after that, and slows the leaves of early ones by up to two steps
+(``flow/rfc_top/eco.tcl``, ``flow/rfc_top/clock_balance.tcl``). The clock figures come from
 ``make checks`` on the sign-off parasitics.
 
 Every port budget counts from the mean arrival of its clock at the block's registers, not from
 the clock pin (``at_mean_arrival`` in ``constraints/rfc_top_ports.sdc``). The chip's tree must
 therefore bring ``clk`` to the neighbours' port registers at the mean arrival of the top's
-registers, about 519 ps after the block's ``clk`` pin at SS (the sign-off command's mean arrival
-of ``clk``, run r33). The spread over the block's port registers is part of the sign-off timing
-of the ports, which passes, and it stays within the specification's 30 ps at every corner (25.5
-ps at SS, 26.5 ps at TT, 29.8 ps at FF, run r33).
+registers, about 656 ps after the block's ``clk`` pin at SS (the sign-off command's mean arrival
+of ``clk``, run r44). The spread over the block's port registers is part of the sign-off timing
+of the ports, which passes, and it stays within the specification's 30 ps at every corner (25.4
+ps at SS, 26.5 ps at TT, 27.4 ps at FF, run r44).
 
 .. list-table::
    :header-rows: 1
@@ -541,26 +537,26 @@ the first global placement, each ends on a register with a reset, and no chain m
      - ``clk``
      - slice k chain i on ``scan_in[6k+i]``, ``scan_out[6k+i]``
      - 1,188 to 1,189
-     - r33
+     - r44
    * - 7 in the top
      - ``clk``
      - ``scan_in[54:48]``, ``scan_out[54:48]``
      - 2,390 to 2,391
-     - r33
+     - r44
    * - 1 in the top
      - ``reg_clk``
      - ``scan_in[55]``, ``scan_out[55]``
      - 125
-     - r33
+     - r44
 
-The 56 chains hold 73,900 flip-flops (run r33). Shift runs at 10 ns on ``clk`` and ``reg_clk``
+The 56 chains hold 73,900 flip-flops (run r44). Shift runs at 10 ns on ``clk`` and ``reg_clk``
 with ``test_mode`` and ``scan_en`` at 1, so the longest chain loads in about 24 us. ``test_mode``
 opens the clamps and releases the slice reset, which lets the slice chains shift out through
 their clamps. ``scan_en`` selects the scan input of every flip-flop and the test enable of every
 clock gate (``ICGx1_ASAP7_75t_L``). The constraints have a shift mode and no capture mode. In
 function the chip holds ``test_mode`` and ``scan_en`` at 0.
 
-The gate-level shift simulation passed through every chain of the final netlists in run r33
+The gate-level shift simulation passed through every chain of the final netlists in run r44
 (2,591 shift cycles, no failed bit).
 
 SRAMs
@@ -577,7 +573,7 @@ under that name.
 This is also why the top's DRC stays a listed open item of the sign-off (``signoff/pending``).
 The slice's M4-to-M5 supply vias over the SRAM pins leave M4 pads of 0.216 x 0.096 um. The slice's
 own run takes them as part of the SRAM pins and passes, but at the top the SRAMs are not drawn,
-and the pads are judged bare. In runs r26 and r33 they gave 750 markers of rule M4.W.3 in 20 of
+and the pads are judged bare. In run r44 they gave 859 markers of rule M4.W.3 in 20 of
 the 295 windows drawn, and ``make check-sram-markers`` found every marker on an SRAM pin. Once the SRAM
 layout is merged, the chip's DRC judges these pads together with the SRAM pins under them.
 
@@ -587,7 +583,7 @@ Views
 ``make handoff`` writes every view that integration reads to ``build/handoff/``, from the final
 layouts of both levels and the sign-off run, with ``build/handoff/MANIFEST``, which lists each
 file with its size, SHA-256 and the command that wrote it. Nothing generated is kept in the
-repository; ``make release THREADS=12`` rebuilds the views of release 1.0 from a clean checkout.
+repository; ``make release`` rebuilds the views of release 1.1 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -636,9 +632,9 @@ repository; ``make release THREADS=12`` rebuilds the views of release 1.0 from a
        current at the workload
 
 The top's timing model gives each output one clock-to-output delay, the latest of its bits.
-Against the extracted layout it is therefore up to 45.1 ps pessimistic in setup and up to 72.8 ps
-optimistic in hold at the AXI outputs at SS, 60.3 ps at the status outputs, and exact at every
-input (``lib/port_comparison.txt``, run r33). Time the hold of the neighbours' input registers
+Against the extracted layout it is therefore up to 51.7 ps pessimistic in setup and up to 74.7 ps
+optimistic in hold at the AXI outputs at SS, 38.3 ps at the status outputs, and exact at every
+input (``lib/port_comparison.txt``, run r44). Time the hold of the neighbours' input registers
 with the netlist and SPEF, or take the spread off the model's hold slack.
 
 The constraints themselves are ``constraints/rfc_top_func_on.sdc``, ``rfc_top_func_off.sdc``,
@@ -648,8 +644,8 @@ The constraints themselves are ``constraints/rfc_top_func_on.sdc``, ``rfc_top_fu
 Release figures
 ===============
 
-Run r33 is ``make release THREADS=12`` on a clean checkout of commit cfbc55e
-(``runs/release_1_0.rst``): both levels from RTL to GDS, both sign-offs, the project's checks, the
+Run r44 is ``make release`` at its defaults on a clean checkout of commit b367d56
+(``runs/release_1_1.rst``): both levels from RTL to GDS, both sign-offs, the project's checks, the
 gate-level runs, the sign-off command's release runs and the hand-off views.
 
 .. list-table::
@@ -658,52 +654,52 @@ gate-level runs, the sign-off command's release runs and the hand-off views.
 
    * - Figure
      - Limit
-     - Run r33
+     - Run r44
    * - sign-off of the slice
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - sign-off of the top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 28 checks passed, DRC open as a ``tool:`` row
+     - SIGNOFF OPEN, 29 checks passed, DRC open as a ``tool:`` row
    * - setup, ``func_on`` and ``func_off``
      - 0 or more
-     - +11.3 ps (SS)
+     - +8.0 ps (SS)
    * - hold, every mode
      - 0 or more
-     - +4.5 ps (FF)
+     - +5.3 ps (FF)
    * - setup, ``shift``
      - 0 or more
-     - +747.7 ps (SS)
+     - +740.0 ps (SS)
    * - flat timing of both levels, every mode
      - 0 or more
-     - setup +5.8 ps (SS), hold +4.5 ps (FF)
+     - setup +7.8 ps (SS), hold +5.3 ps (FF)
    * - slew
      - 160 ps
-     - no pin over at any corner, worst 143.7 ps (SS)
+     - no pin over at any corner, worst 148.9 ps (SS)
    * - static drop at the workload, fed at the bumps
      - 2.1% (the top's share)
-     - VDD 1.55%, VDD_SW 1.23%, VSS 1.83%
+     - VDD 1.55%, VDD_SW 1.23%, VSS 1.93%
    * - drop of both levels at 1.25 times the workload
      - 3%
-     - VDD 1.93%, VDD_SW 1.72%, VSS 2.46%
+     - VDD 1.94%, VDD_SW 1.72%, VSS 2.58%
    * - drop in ``func_off`` at 1.25 times the workload (project's analysis)
      - 3%
-     - VDD 0.72%, VSS 1.01%
+     - VDD 0.73%, VSS 1.08%
    * - DRC
      - no class beyond a stock block's
-     - 750 M4.W.3 markers, all on SRAM pins
+     - 859 M4.W.3 markers, all on SRAM pins
    * - clock spread at the port registers, SS, TT, FF
      - 30 ps
-     - 25.5, 26.5, 29.8 ps
+     - 25.4, 26.5, 27.4 ps
    * - SLVT share
      - 35%
-     - top 13.3%, slice 1.9%, chip 5.1%
+     - top 14.6%, slice 1.9%, chip 5.2%
    * - die area
      - 143,300 um2
      - 143,295 um2
    * - power at the workload (TT)
      - none
-     - 194.4 mW
+     - 195.5 mW
    * - throughput of the bench workload
      - 32 samples a cycle
      - 32.0
@@ -713,10 +709,6 @@ gate-level runs, the sign-off command's release runs and the hand-off views.
    * - slice, static drop
      - 0.3%
      - 0.141%
-
-The top's setup slack is 4.0 ps below, and its hold slack 0.6 ps below, those of the earlier
-closure of the same routed layout (run r21), because the ECO stage's clock balance moves came
-after the routed repair. Both pass.
 
 These figures rest on estimates:
 

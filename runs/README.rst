@@ -88,6 +88,17 @@ the stage says otherwise.
      - n/a
      - not complete
      - n/a
+   * - r44
+     - ``make release`` on a clean clone of commit b367d56 at the defaults: both layouts rebuilt byte
+       for byte (slice of r33, top of r43), slice SIGNOFF PASS, top SIGNOFF OPEN on the DRC ``tool:``
+       row, own checks and gate-level runs, release runs, hand-off views; release 1.1
+       (``release_1_1.rst``)
+     - +8.0 (sign-off, SS); flat +7.8
+     - 0
+     - +5.3 (FF)
+     - r39's route
+     - 0 (router); 859 M4.W.3 at the top, all on SRAM pins
+     - 584.5 x 245.2 um
    * - r43
      - r42 with the early port-register pass again after the setup moves; top sign-off with
        ``--record``, own checks, gate-level runs (``r40_r43_top_eco.rst``)
@@ -354,6 +365,6 @@ only, since the picture is too coarse to draw the top's cells), the routed layou
 (run r13) and ``rfc_top_final.png`` (runs r21 and r26, the same layout), ``rfc_top_release.png``
 (run r33, the release layout, with its bumps by rail; ``scripts/top_picture.py``), ``rfc_top_r39.png``
 (run r39, the layout of the mended RTL, drawn the same way), ``rfc_top_r43.png`` (run r43, its layout after
-the new ECO stage), and ``rfc_top_congestion.png``, the gcell edges that global
+the new ECO stage, which run r44 rebuilt byte for byte as release 1.1), and ``rfc_top_congestion.png``, the gcell edges that global
 routing left over their adjusted capacity in run r14 (``scripts/congestion_picture.py``).
 ``rfc_top_congestion_r11.png`` shows the same for run r11, whose detailed routing failed.
