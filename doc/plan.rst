@@ -441,14 +441,13 @@ registers get a faster threshold voltage and then a faster buffer, and the
 leaves of early port registers get a slower threshold voltage and then a
 smaller buffer. Each leaf moves only where the paths through its registers keep
 their setup and hold margin (``runs/r27_r31_clock_balance.rst``,
-``runs/r40_r43_top_eco.rst``). On the release layout the port registers spread
-over 25.5 ps at SS, 26.5 ps at TT and 29.8 ps at FF, and the mean arrivals of
-the two levels' registers lie 2.5 ps apart at SS (run r33,
-``runs/release_1_0.rst``). On the layout of the mended RTL they spread over
-25.4 ps at SS, 26.5 ps at TT and 27.4 ps at FF, and the two levels' means lie 5.3 ps apart at SS (run r43).
+``runs/r40_r43_top_eco.rst``). On the layout of release 1.1 the port registers
+spread over 25.4 ps at SS, 26.5 ps at TT and 27.4 ps at FF, and the mean
+arrivals of the two levels' registers lie 5.3 ps apart at SS (run r44,
+``runs/release_1_1.rst``).
 
-The insertion delay at the top's registers is about 560 ps at SS in release
-1.0 and 661 ps in run r43. It is set by
+The insertion delay at the top's registers is about 656 ps at SS in release
+1.1 (run r44, the sign-off command's mean arrival of ``clk``). It is set by
 the slices: their own tree takes about 190 ps from the clock pin (the view's
 clock tree paths at SS), and the top's tree takes 300 to 340 ps to reach the
 eight pins across the die, in seven buffer stages of 30 to 55 ps each on the
