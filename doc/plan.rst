@@ -978,7 +978,9 @@ tests the slices where they stand in the top. Its runs:
        ready, ``FIGURE samples_per_cycle`` at least 32.0, activity for power
    * - orders
      - 128x128 superblock, filter-delayed and codec-tile-column orders, each
-       ending with all tiles released and no stall longer than a bound
+       ending with all tiles released and no stall longer than a bound; a
+       tile's last block, sent after a pause, taken between two blocks of
+       the other port's tile in the same slice, with each tile written once
    * - frames
      - back-to-back frames, queries of both frames during the change, frame
        registers rewritten at random times, an ARM write swept across the

@@ -313,6 +313,7 @@ module rfc_tb;
   longint stall_run [2];
   longint longest_stall [2];
   longint accept_log [$];
+  longint port_accept_log [2][$];
   longint writes_done;
   longint queries_checked;
 
@@ -436,6 +437,7 @@ module rfc_tb;
     accepted_blocks[port]++;
     last_accept[port] = cycle;
     accept_log.push_back(cycle);
+    port_accept_log[port].push_back(cycle);
     if (item.variant == VARIANT_DROPPED) begin
       expected_errors++;
       return;
@@ -1577,6 +1579,9 @@ module rfc_tb;
     case_back_to_back();
     check_all_released();
     check_counters();
+    check_split_last_block();
+    check_all_released();
+    check_counters();
     check_status_register(1'b1);
   endtask
 
@@ -1601,6 +1606,55 @@ module rfc_tb;
       fail($sformatf("M4: tile written %0d times for %0d writes", tiles[key].writes_seen, tiles[key].writes_total));
     reg_expect(REG_ERR_COUNT, 32'd0, '1);
     case_end("M4");
+  endtask
+
+  // A tile's last block that follows its block 14 after a pause, while the first four blocks of the
+  // other port's tile wait in the same slice, is taken between blocks of that tile. The tile that
+  // completes must be the one packed: each of the two tiles is written once with its own lines.
+  localparam int SPLIT_LEAD = 6;   // cycles before port 1 presents its first block
+  localparam int SPLIT_PAUSE = 2;  // cycles without a block between blocks 14 and 15 on port 0
+  localparam int SPLIT_HOLD = 60;  // cycles without a block between blocks 3 and 4 on port 1
+
+  task automatic check_split_last_block();
+    int first [2];
+    int key [2];
+    longint a14;
+    longint a15;
+    longint b3;
+    longint b4;
+    phase("last block of a tile between blocks of the other port's tile in its slice");
+    program_frame(0, 3, 1, 1, KIND_MIXED);
+    program_frame(1, 2, 1, 1, KIND_MIXED);
+    for (int p = 0; p < 2; p++)
+      first[p] = port_accept_log[p].size();
+    push_tile(0, 0, 3, 0, 0);
+    port_queue[0][port_queue[0].size() - 1].gap = SPLIT_PAUSE;
+    push_tile(1, 1, 2, 0, 0);
+    port_queue[1][port_queue[1].size() - 16].gap = SPLIT_LEAD;
+    port_queue[1][port_queue[1].size() - 12].gap = SPLIT_HOLD;
+    key[0] = tile_key(0, 3, 0, 0);
+    key[1] = tile_key(1, 2, 0, 0);
+    wait_idle(4000);
+
+    // The stimulus must have the intended shape at the ports: port 1's blocks 0 to 3 taken before
+    // port 0's block 14, block 15 taken two to four cycles after block 14, and port 1's block 4 long after.
+    if (port_accept_log[0].size() - first[0] != 16 || port_accept_log[1].size() - first[1] != 16) begin
+      fail($sformatf("split last block: the ports took %0d and %0d blocks", port_accept_log[0].size() - first[0],
+                     port_accept_log[1].size() - first[1]));
+    end else begin
+      a14 = port_accept_log[0][first[0] + 14];
+      a15 = port_accept_log[0][first[0] + 15];
+      b3 = port_accept_log[1][first[1] + 3];
+      b4 = port_accept_log[1][first[1] + 4];
+      $display("split last block: port 0 blocks 14 and 15 at %0d and %0d, port 1 blocks 3 and 4 at %0d and %0d",
+               a14, a15, b3, b4);
+      if (!(b3 < a14 && a15 - a14 >= 2 && a15 - a14 <= 4 && b4 - a15 >= 16))
+        fail("bench: split last block stimulus lost its shape");
+    end
+    for (int c = 0; c < 2; c++)
+      if (!tiles.exists(key[c]) || !tiles[key[c]].released || tiles[key[c]].writes_seen != tiles[key[c]].writes_total)
+        fail($sformatf("split last block: context %0d tile not written once in full", c));
+    reg_expect(REG_ERR_COUNT, 32'd0, '1);
   endtask
 
   // RUN: FRAMES
